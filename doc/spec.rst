@@ -1,0 +1,623 @@
+.. ---------------------------------------------------------------------------
+.. spec.rst : Saalfeld-TCU texture cache specification
+.. ---------------------------------------------------------------------------
+
+=====================================
+Saalfeld-TCU texture cache: datasheet
+=====================================
+
+1. Design
+=========
+
+The TCU is the texture cache of one shader cluster. It accepts four texture
+lookups per cycle from the shader, returns four 32-bit texels for each lookup,
+and prefetches the lines that the next tiles will need, so that shading rarely
+waits on L2. It is delivered as one hard instance on ASAP7, clocked by
+``gpu_clk`` at 1,066 MHz (period 0.938 ns).
+
+The instance has three levels. The level names are fixed by the sign-off
+limits.
+
+The levels and their planned sizes are listed below.
+
+============ ============== ======================= ============== ==========================================
+Level        Module         Instances               Cells (plan)   Macros
+============ ============== ======================= ============== ==========================================
+Bank         ``tcu_bank``   ``u_bank0`` .. ``3``    20,000 each    4 x fakeram7_64x28, 4 x fakeram_256x128
+Prefetch     ``tcu_prefetch`` ``u_prefetch``        20,000         1 x fakeram7_64x256, 2 x fakeram7_256x34
+Top          ``tcu_top``    1                       11,000         none of its own
+============ ============== ======================= ============== ==========================================
+
+The size parameter is ``FILL_LINES``, the fill-buffer lines of a bank. It is
+set by the macro ``TCU_FILL_LINES`` (default 2, accepted 1 to 3) in
+``rtl/tcu_defs.vh``, because a hardened bank is instantiated without a
+parameter override and the top must know the bank's park-queue depth. The
+outstanding L2 fills of a bank equal ``FILL_LINES``, and the park queue holds
+``PARK_DEPTH = 4 x FILL_LINES`` requests.
+
+The ports, the registers, the packet formats and the outcome of every
+collision are given in the interface specification (doc/interface.rst). This
+document covers the structure behind them.
+
+2. Hit pipeline
+===============
+
+Top logic sits at both ends of the central strip. Ports 0 and 1 and banks 0
+and 2 are served at the west end, ports 2 and 3 and banks 1 and 3 at the east
+end. A request is accepted in cycle 0, when ``texP_req_valid`` and
+``texP_req_ready`` are both high. Cycle *n* is the clock period that follows
+rising edge *n*. The table gives the edge at which each stage captures a
+lookup that meets no conflict.
+
+===== ======= ==============================================================
+Edge  Level   Stage
+===== ======= ==============================================================
+1     top     port skid register, at the port's end
+2     top     request station, at the port's end; held until granted
+3     top     grant register of the bank arbiter, at the bank's end; a far
+              request crosses the strip in cycle 2
+4     bank    bank input register (B0); tag macros addressed with the set
+5     bank    tag macros capture (B1); compare, way select, fill-buffer
+              compare, set state and the outcome all in cycle 5
+6     bank    data macros capture {way, set} (B2); a fill-buffer serve reads
+              the fill buffer instead
+7     bank    texel select register (B3)
+8     top     return station, at the bank's end
+9     top     return crossbar and port output register; ``texP_rsp_valid``
+              is high in cycle 9
+===== ======= ==============================================================
+
+Every conflict-free hit therefore takes 9 cycles, against the limit of 11. The
+two spare cycles are kept for a second station if a strip crossing does not
+close in one cycle.
+
+2.1 Request station and grant
+-----------------------------
+
+Each port has a two-entry skid buffer (edge 1) and one request station
+(edge 2). ``texP_req_ready`` is a register, high when the skid buffer has a
+free entry for the next cycle. The station holds its request until it is
+granted. The grant is computed in cycle 2 by the bank arbiter at the bank's
+end and returned to the port's end within the same cycle, so the station
+loads its next request at the same edge at which the grant register captures
+the granted one. This round trip crosses the strip twice and is the top's
+longest path (section 10).
+
+Each port also has a replay slot (section 4.4). Each cycle, a port presents
+exactly one candidate to the bank arbiters: its replay slot if that is full,
+else its station. A port is therefore granted at most once per cycle, and
+because a granted lookup returns a fixed number of cycles later, two returns
+never reach one port in the same cycle. The return crossbar is a one-hot
+multiplexer with no back-pressure.
+
+2.2 Bank arbiter
+----------------
+
+Each bank has one arbiter at its end of the strip, which grants at most one
+operation per cycle into the grant register. The priority is:
+
+#. nothing, in the cycle after a fill-write grant (the write uses the tag and
+   data macros in its B1 cycle, when the next operation would read them);
+#. a fill write, when the bank requests one and no fill write was granted in
+   either of the two previous cycles;
+#. the port candidates aimed at this bank, in round-robin order starting after
+   the port last granted: a replay always qualifies, a new demand request only
+   when the bank's park credit count is above zero;
+#. the bank's prefetch slot, when the bank reports a free fill-buffer line and
+   no invalidate is in progress.
+
+The top keeps a park credit count per bank, reset to zero and set to
+``PARK_DEPTH`` when the ready outputs first rise after reset. A demand grant
+takes a credit. The bank returns one credit (``credit_return``) when a demand
+leaves B1 without parking, and when a parked request's replay is finally
+served. The credits available in a cycle are the count plus the credit being
+returned in that cycle, so a bank sustains one demand per cycle with four
+credits. A request is never granted unless it can park, and a replay never
+needs a credit, since it keeps its own queue entry.
+
+3. Bank partition
+=================
+
+3.1 Organization
+----------------
+
+A bank is a 4-way, 64-set, 16 KB cache with 64-byte lines. Bits [1:0] of a
+line address select the bank, bits [7:2] the set and bits [31:8] are the
+24-bit tag. The bank sees line addresses without the bank bits (30 bits).
+
+========================= =====================================================
+Storage                   Organization
+========================= =====================================================
+Tags                      way *w* in its own 64x28 macro; 24-bit tag, 4 spare
+                          bits written zero
+Data                      four 256x128 macros; macro *q* holds words 4q to 4q+3
+                          of each line at address {way, set}
+Valid, pin, LRU           flops: 4 valid bits, 4 pin tags (pinned bit and 2-bit
+                          tile slot) and 3 pseudo-LRU bits per set
+Fill buffer               ``FILL_LINES`` lines of 512 data bits, line address,
+                          state, beat mask and pin request
+Park queue                ``PARK_DEPTH`` entries: port, ID, word indices, line
+                          address, state and fill-buffer line
+========================= =====================================================
+
+Word *j* of macro *q* sits at bits [32j+31:32j] of its 128-bit word. Of an L2
+fill, beat 0 carries words 0 to 7 and beat 1 words 8 to 15, word *j* of the
+beat at bits [32j+31:32j]. Beat 0 therefore feeds data macros 0 and 1, and
+beat 1 macros 2 and 3.
+
+3.2 Operations and stages
+-------------------------
+
+The grant register delivers one operation per cycle: a demand, a replay, a
+prefetch or a fill write. The stages are named B0 to B3.
+
+===== ===== ====================================================================
+Stage Cycle Work
+===== ===== ====================================================================
+B0    4     tag macros addressed with the set (a replay takes its set from its
+            queue entry; a fill write from its fill-buffer line, the lowest
+            ready line not yet written)
+B1    5     tag compare and way select; fill-buffer compare; set state read;
+            outcome decided; data macro address driven; tag and data writes of a
+            fill write; set state, fill-buffer and queue updates registered
+B2    6     data macro read, or fill-buffer read for a fill-buffer serve;
+            four 16:1 word selects
+B3    7     texel select register drives the return
+===== ===== ====================================================================
+
+The fill-buffer compare and the set state read are made in B1 on registered
+state. Every update made by the operation ahead (allocation, pin, valid and
+LRU changes) is registered at the end of its own B1 cycle, so it is seen by
+the next operation's B1 without a bypass. The set state read runs in parallel
+with the tag macro's read, inside its 218 ps clock-to-output.
+
+3.3 Fill-buffer line states
+---------------------------
+
+======== =====================================================================
+State    Meaning
+======== =====================================================================
+FREE     unused; never matched
+PENDING  allocated in B1; its miss is offered to the miss arbiter, then waits
+         for both beats
+READY    both beats received; matched; a fill write is requested until done
+         or skipped
+RELEASE  write done or skipped and no queue entry refers to it; no longer
+         matched, waits until no operation in B1 or B2 is served from it
+======== =====================================================================
+
+A line leaves RELEASE for FREE at the edge after the last operation served
+from it has left B2. A beat is written into a PENDING line whose miss was
+accepted by the top, and is discarded in every other case (a stale beat after
+a reset, a beat for a free line). A second copy of a beat overwrites the
+first.
+
+3.4 Outcome of a demand or replay in B1
+---------------------------------------
+
+The rules are taken in order. A replay of an entry that is parked on a READY
+line is served from that line whatever the compare gives, because its line
+number is held in the entry.
+
+#. Fill-buffer match on a READY line: served from the fill buffer in B2.
+#. Fill-buffer match on a PENDING line: parks on that line.
+#. Tag hit on a valid way: served from the array.
+#. Miss with a FREE line: allocates the lowest FREE line (PENDING), offers
+   the miss, parks on the line.
+#. Miss with no FREE line: parks as a retry.
+
+A demand that parks takes a queue entry (its credit guarantees one). A replay
+that parks again returns to its own entry. Every serve of a demand returns a
+credit, and every serve of a replay frees its entry and returns a credit.
+Lines are never matched in RELEASE, so an operation behind a line's release
+looks the line up in the array.
+
+3.5 Park queue and replay
+-------------------------
+
+An entry is WAIT (parked on a PENDING line), READY (its line is READY),
+RETRY (parked with no line), WOKEN (a retry after a line became FREE), or
+OUT (offered or granted as a replay). When a line becomes READY, every WAIT
+entry on it becomes READY. When a line becomes FREE, every RETRY entry becomes
+WOKEN.
+
+The bank holds one replay offer (``replay_valid``, port and entry). It picks
+the lowest READY entry, else the lowest WOKEN entry, so a retry never holds
+up a request whose line is ready. The top takes the offer into the addressed
+port's replay slot and answers with ``replay_ack`` (section 4.4). A replay is
+then an ordinary lookup with the latency of section 2.
+
+3.6 Fill write
+--------------
+
+A fill write takes the lowest READY line whose write is not done. In B1:
+
+- If the line's tag hits a valid way, the write is skipped.
+- If every way of the set is pinned, the write is skipped.
+- Otherwise the victim is the lowest invalid way, else the pseudo-LRU way
+  with pinned ways excluded. The tag macro of the victim and all four data
+  macros are written at {victim, set}. The way becomes valid and most
+  recently used, and is pinned to the line's pin slot when the line carries a
+  pin request whose tile is not yet done.
+
+A line's write being done or skipped is one of the conditions of its release.
+A demand miss into a set whose ways are all pinned is therefore served from
+the fill buffer without taking a way.
+
+3.7 Prefetch in B1
+------------------
+
+A prefetch carries a 3-bit tile number. Tile *T* is done when
+(*T* - ``oldest_tile``) mod 8 is 4 or more.
+
+#. Tile done: dropped.
+#. Fill-buffer match (PENDING or READY): the line's pin request is set to the
+   prefetch's tile.
+#. Tag hit: the way is pinned to slot *T* mod 4.
+#. Miss, every way of the set pinned: dropped.
+#. Miss with a FREE line: allocates it (PENDING) with a pin request for *T*.
+#. Miss with no FREE line: answered with a retry.
+
+Every prefetch answers with ``pf_done`` in the cycle after its B1, with
+``pf_retry`` in the last case. The top grants a prefetch only while the bank
+reports a FREE line (``fill_free``), so a retry arises only when a demand
+took the last line first. A prefetch never parks.
+
+3.8 Pins and tiles
+------------------
+
+Tiles are numbered in stream order, modulo 8, and are finished in that order.
+At most four tiles are in flight, so a pin slot (tile mod 4) names one tile.
+A ``tile_done`` pulse advances ``oldest_tile`` and is broadcast to every bank
+as a release of the old tile's slot, which clears every pin tag with that
+slot in one cycle. A release and a pin set of the same slot in the same cycle
+leave the pin clear, since the tile is then done. An invalidate clears every
+valid bit and every pin tag in one cycle.
+
+4. Top level
+============
+
+4.1 Return path
+---------------
+
+The B3 register of each bank feeds a return station at the bank's end
+(edge 8). In cycle 8 the return crosses the strip, and the port output
+register (edge 9) takes the one return addressed to it. An assertion in the
+crossbar flags two returns for one port in one cycle.
+
+4.2 Misses
+----------
+
+Each bank offers one miss at a time (``miss_valid``, line address and
+fill-buffer line), lowest line first. The miss arbiter at the east end takes
+the banks round robin into the ``l2_req`` output register and answers the bank
+with ``miss_ack``. ``l2_req_tag`` is {bank, fill-buffer line}. After a reset
+no miss is taken until ``l2_idle`` has been sampled high.
+
+4.3 Fill distribution
+---------------------
+
+The L2 beat is registered at the east end, crosses the strip in the next
+cycle into a distribution register at each end, and enters the addressed
+bank's fill register one cycle later. One 256-bit beat per cycle is carried,
+so a line takes two cycles. Beats sampled while the top is in reset are
+discarded.
+
+4.4 Replay slots
+----------------
+
+Each port has one replay slot at its own end. When the slot is empty, it
+takes one bank's offer for that port, round robin over the banks, and the top
+answers that bank with ``replay_ack`` in the next cycle. The offer stays
+visible for one more cycle before the bank advances it, so the top ignores
+that bank's offer in the cycle after taking it.
+
+4.5 Prefetch slots
+------------------
+
+The top holds one prefetch slot per bank at the bank's end. The prefetch
+partition issues into an empty slot with a one-cycle pulse and issues nothing
+more for that bank until ``pf_done`` comes back, so the slot is never
+overwritten. ``pf_done`` and ``pf_retry`` are passed back through one register.
+
+4.6 Configuration and invalidate
+--------------------------------
+
+Parameter-list words enter a two-entry input buffer at the north edge.
+The configuration decoder consumes configuration packets and passes every
+other word to the prefetch partition. A ``tiles_ahead`` packet takes effect in
+the cycle after the decoder accepts it. An invalidate packet starts this
+sequence:
+
+#. ``texP_req_ready`` and ``plist_ready`` go low, and prefetch grants stop.
+#. The top waits until every skid buffer, station, replay slot and grant
+   register is empty and every bank has reported ``idle`` (no fill-buffer
+   line in use, an empty park queue, no operation in B0 to B3, no offer) for
+   four consecutive cycles.
+#. One ``invalidate`` pulse clears every valid bit and pin tag.
+#. The ready outputs are released in the next cycle.
+
+Because every fill-buffer line must be FREE, a fill that was in flight when
+the packet arrived has either been written or skipped before the valid bits
+are cleared, and no READY line can match afterwards.
+
+4.7 Tile progress
+-----------------
+
+``tile_done`` is registered at the west edge. The registered pulse advances
+``oldest_tile`` and produces a one-cycle release of slot (old
+``oldest_tile`` mod 4). ``oldest_tile`` and the release reach the banks and
+the prefetch partition through one broadcast register, so all of them see
+the same cycle.
+
+4.8 Reset
+---------
+
+``gpu_rst_n`` is synchronous and active low. It is sampled by a register at
+the west edge, passed to each partition through one register per partition,
+and retimed once more inside each partition. Let edge *e* be the first edge
+that samples it low. The top's state is cleared at edge *e*\ +2 and each
+partition's at edge *e*\ +3, within four cycles. The port ready registers and
+the park credits are cleared directly by ``gpu_rst_n`` at edge *e*, so no
+port accepts a transfer from cycle *e* + 1 on.
+
+Let edge *f* be the first edge that samples ``gpu_rst_n`` high again. The
+ready outputs stay low through cycle *f* + 3 and may rise at edge *f* + 4,
+when every level has left reset. A request that was accepted before the reset
+took effect is discarded without a return. L2 is not reset, so fills for
+misses sent before the reset can still arrive. They are discarded because
+every fill-buffer line is FREE after reset, and no new miss is sent until
+``l2_idle`` has been seen high.
+
+5. Prefetch partition
+=====================
+
+5.1 Structure
+-------------
+
+Parameter-list words from the decoder are written into the 64x256 staging
+macro, used as a 64-word circular queue. The parser reads them back in order.
+A primitive record gives a level base line address, a mip level and a texel
+bounding box at level 0. The expander scales the box to the level, converts
+it to 4x4-texel blocks and emits the blocks' line addresses in increasing
+Morton order, at most one per cycle. The repeat filter drops an address that
+equals one of the last eight addresses it passed in the current tile. Passed
+addresses are queued with their tile number in two 256x34 macros, queue 0 for
+banks 0 and 1 and queue 1 for banks 2 and 3. Each single-port queue macro
+alternates writes and reads behind small flop buffers.
+
+5.2 Address generation
+----------------------
+
+For a record with level *L*, base *B* and box (x0, y0, x1, y1):
+
+- bx0 = (x0 >> L) >> 2, bx1 = (x1 >> L) >> 2, and likewise for y;
+- every block (bx, by) with bx0 <= bx <= bx1 and by0 <= by <= by1 is emitted
+  once, in increasing order of morton(bx, by), where bit 2i of the code is
+  bit i of bx and bit 2i+1 is bit i of by;
+- its line address is (B + morton(bx, by)) mod 2^32;
+- a record with x1 < x0 or y1 < y0 emits nothing.
+
+The filter is emptied at each tile marker. Bit 1 of the line address picks
+the queue and is not stored, which leaves room for the 3-bit tile number in
+the 34-bit word.
+
+5.3 Tile window
+---------------
+
+Records before the first tile marker belong to tile 0, and each marker starts
+the next tile. The parser works on tile *P* while (*P* - ``oldest_tile``)
+mod 8 is at most ``tiles_ahead``, and stops at the marker that would take it
+beyond. With ``tiles_ahead`` = 0 the records of the current tile are read and
+discarded, so prefetch is off while the stream keeps pace with shading. The
+records of a tile that is already done ((*P* - ``oldest_tile``) mod 8 of 4 or
+more) are read and discarded.
+
+5.4 Issue
+---------
+
+Each queue head is moved into a holding register for its bank when that
+bank's register is empty. A held prefetch whose tile is done is dropped
+without waiting. Otherwise it is issued to the bank's prefetch slot in the
+top, and held until ``pf_done``: on ``pf_retry`` it is issued again, else it
+is dropped. While ``hold`` is high nothing is issued.
+
+6. Partition interfaces
+=======================
+
+Every partition input and output is registered inside the partition, except
+the request fields, which come from the top's grant register, and the
+release broadcast and configuration, which come from top registers. Field
+positions of the packed buses are listed low index first.
+
+6.1 tcu_bank
+------------
+
+The bank's ports are listed below.
+
+=================== === ===== ==================================================
+Port                Dir Width Description
+=================== === ===== ==================================================
+clk                 in  1     gpu_clk
+rst_n               in  1     reset from the top's bank reset register
+scan_en             in  1     scan shift enable
+scan_in             in  4     scan chain inputs
+scan_out            out 4     scan chain outputs
+req_valid           in  1     operation from the grant register
+req_op              in  2     0 demand, 1 replay, 2 prefetch, 3 fill write
+req_port            in  2     port of a demand or replay
+req_id              in  8     ID of a demand
+req_words           in  16    word indices of a demand, index *k* at [4k+3:4k]
+req_line_addr       in  30    line address [31:2] of a demand or prefetch
+req_entry           in  4     park-queue entry of a replay
+req_tile            in  3     tile of a prefetch
+rsp_valid           out 1     B3 register: a return
+rsp_port            out 2     its port
+rsp_id              out 8     its ID
+rsp_texels          out 128   texel *k* at [32k+31:32k]
+replay_valid        out 1     replay offer
+replay_port         out 2     its port
+replay_entry        out 4     its entry
+replay_ack          in  1     the top took the offer in the previous cycle
+miss_valid          out 1     miss offer
+miss_line_addr      out 30    its line address [31:2]
+miss_fill_line      out 2     its fill-buffer line
+miss_ack            in  1     the top took the miss offer in the previous cycle
+fill_valid          in  1     one L2 beat
+fill_line           in  2     fill-buffer line
+fill_beat           in  1     beat number
+fill_data           in  256   beat data
+fill_write_req      out 1     a READY line awaits its fill write
+fill_free           out 1     at least one fill-buffer line is FREE
+credit_return       out 1     one park credit back to the top
+pf_done             out 1     the prefetch in B1 is answered
+pf_retry            out 1     with ``pf_done``: issue it again
+idle                out 1     nothing in use (section 4.6)
+release_valid       in  1     pin release
+release_slot        in  2     slot to release
+oldest_tile         in  3     oldest unfinished tile
+invalidate          in  1     clear valid bits and pin tags
+=================== === ===== ==================================================
+
+Every output is a register. ``replay_valid`` and ``miss_valid`` are offers:
+after the top takes one, its ack arrives in the next cycle, and the offer
+register changes at the edge that ends that cycle. ``fill_write_req`` falls at
+the end of the fill write's B0 cycle unless another line is waiting.
+
+6.2 tcu_prefetch
+----------------
+
+The prefetch partition's ports are listed below.
+
+=================== === ===== ==================================================
+Port                Dir Width Description
+=================== === ===== ==================================================
+clk                 in  1     gpu_clk
+rst_n               in  1     reset from the top's prefetch reset register
+scan_en             in  1     scan shift enable
+scan_in             in  2     scan chain inputs
+scan_out            out 2     scan chain outputs
+pl_valid            in  1     parameter-list word from the decoder
+pl_data             in  256   the word
+pl_ready            out 1     register: a word is accepted when valid and ready
+tiles_ahead         in  2     configuration register
+oldest_tile         in  3     oldest unfinished tile
+hold                in  1     issue nothing (invalidate in progress)
+pf_issue            out 4     one-cycle issue pulse per bank
+pf_line_addr        out 120   line address [31:2] for bank *b* at [30b+29:30b]
+pf_tile             out 12    tile for bank *b* at [3b+2:3b]
+pf_done             in  4     answer per bank
+pf_retry            in  4     with ``pf_done``: issue again
+=================== === ===== ==================================================
+
+7. Memories
+===========
+
+The 35 macros are single-port, with a 218 ps clock-to-output and about 50 ps
+of setup and hold. They have only a typical timing view, so they carry a 10%
+derate. Their pins are all on the left edge, on M4.
+
+============== =============== ===== ============================
+Macro          Size (um)       Count Use
+============== =============== ===== ============================
+fakeram_256x128 16.72 x 84.00  16    bank data, a quarter of a line
+fakeram7_64x28  14.63 x 6.00   16    bank tags, one per way
+fakeram7_64x256 33.25 x 46.80  1     parameter-list staging
+fakeram7_256x34 8.93 x 42.00   2     prefetch address queues
+============== =============== ===== ============================
+
+Each macro sits behind a wrapper (``tcu_sram_256x128``, ``tcu_sram_64x28``,
+``tcu_sram_64x256``, ``tcu_sram_256x34``). The kit ships no model for
+fakeram7_64x28 and fakeram7_64x256, so the project keeps its own in
+``rtl/models/``. The read data of every macro is valid only in the cycle
+after a read with ``ce_in`` high, and a write returns the old word. The
+macros may be placed in R0, MX, MY or R180 only, because a FinFET layout
+cannot be turned by 90 degrees.
+
+8. Clocks, modes and test
+=========================
+
+There is one clock, ``gpu_clk``. In ``func`` it runs at 0.938 ns, in ``shift``
+at 10 ns with ``scan_en`` held high. Capture cycles are timed in ``func``.
+Nothing inside is asynchronous.
+
+Every flop is a scan flop (SDFHx1, which has no asynchronous reset, so reset
+is synchronous throughout). Chains stay inside one level and each has its own
+top-level ``scan_in`` and ``scan_out`` pins, so no lock-up latch crosses a
+boundary.
+
+The chains are allotted as below; the chain lengths are set by the trial
+synthesis and are at most about 1,000 flops.
+
+=========== ====== ======================
+Level       Chains Top-level pins
+=========== ====== ======================
+bank *b*    4      ``scan_in[4b+3:4b]``
+prefetch    2      ``scan_in[17:16]``
+top         4      ``scan_in[21:18]``
+=========== ====== ======================
+
+Clock gates are ICGx1 cells behind the wrapper ``tcu_clock_gate``, with the
+test enable tied to ``scan_en``. They gate the wide register groups that load
+under an enable: fill-buffer data, park-queue entries, the staging record and
+the top's stations.
+
+The clock tree is an H-tree on M6 and M7 from the west clock pin to one tap
+per partition, with the top's own register trees balanced to the partitions'
+insertion delay. Inside each partition the macros hang on their own branch,
+about 40 ps ahead of the registers that drive them, so their 50 ps hold is
+met mostly by clock arrival.
+
+9. Floorplan
+============
+
+The outline is a rectangle of about 1.5:1. Banks sit in the four quadrants,
+the prefetch partition and the top logic in a central horizontal strip. The
+macros stand upright, since only R0, MX, MY and R180 are allowed, which sets
+the strip height by the 46.8 um staging macro and the bank height by the
+84 um data macros. The floorplan scripts derive every coordinate from the
+synthesized areas and the rules below, and the outline is fixed at RTL
+freeze.
+
+- South edge: shader ports, ports 0 and 1 under the west logic end and ports
+  2 and 3 under the east logic end. North edge: parameter list at the west
+  end, L2 at the east end. West edge: tile progress, reset, scan and the clock
+  pin on the strip's centre line.
+- Each bank's data macros stand in two facing pairs around a vertical data
+  channel that holds the fill-buffer data and the word pre-select; the bank's
+  tags, control and park queue sit in its logic end facing the strip's end.
+- Partitions route M1 to M5 with pins on M4 and M5. The top routes M1 to M7,
+  with M6 and M7 shared with the H-tree. M8 and M9 carry power.
+- Partitions are sized for 56% utilization of their final cells, taken as
+  the synthesized cells plus 16% for scan, clock tree and repair. Plain
+  channels between partitions and along the die edge are 4 um.
+
+10. Timing budgets
+==================
+
+Port budgets count from the mean clock arrival at the port registers. Input
+and output delays are 375 ps on the south edge, 470 ps on the north edge and
+515 ps on the west edge, with a minimum of 0. Inputs are driven by
+BUFx2_ASAP7_75t_R and the clock by BUFx8_ASAP7_75t_R. Outputs drive 4 fF on
+the south edge and 8 fF elsewhere.
+
+Inside the top, the longest path is the grant round trip of section 2.1:
+station register, strip crossing, arbiter, strip crossing, station load
+enable. A 300 um crossing on M6 (11.9 ohm/um, 0.176 fF/um) has about 75 ps of
+distributed RC delay, so the round trip leaves about 400 ps of the 908 ps for
+the arbiter and the load enable.
+
+The partitions' port budgets follow from the stations: a bank input is
+launched by a top register at the bank's end, and a bank output is captured
+by a top register at the bank's end. Both are given 40% of the period outside
+the partition (375 ps), leaving 60% inside. The prefetch partition's outputs
+cross up to half the strip and are given 50% (470 ps).
+
+11. Verification
+================
+
+The specification and the reference model (``model/tcu_ref.py``) come first.
+The bank's miss, fill, replay and pin protocol is model-checked in Murphi
+(``make model``). One self-checking top-level testbench tests every level in
+place. Its workload run keeps all four ports busy with conflict-free hits and
+prints ``FIGURE lookups_per_cycle`` and ``FIGURE hit_latency_cycles``.
