@@ -140,8 +140,12 @@ Register Name          Width Reset Description
 An invalidate takes effect in this order: ``texP_req_ready`` and
 ``plist_ready`` fall; every request accepted before returns; every fill in
 flight is written or skipped; every valid bit and pin tag is cleared; the
-ready outputs rise again. A request accepted after the invalidate word was
-accepted reads data fetched after it.
+ready outputs rise again. The ready outputs fall one cycle after the
+configuration decoder takes the word, which is two cycles after ``plist``
+accepts it when the parameter-list buffer holds nothing older. A request
+accepted before the ready outputs fall may return data fetched before the
+invalidate. Every request accepted after they rise again returns data
+fetched after the clear.
 
 5. L2 ports
 ===========
@@ -192,8 +196,9 @@ fill write and lookup, one set the lookup sees the set either before or after
                                the write; both give the same texels
 tile_done and a prefetch pin   a pin set for a tile that is done is not set;
                                a release clears every pin of the slot
-invalidate and traffic         requests accepted before the invalidate return
-                               old or new data, every later one new data
+invalidate and traffic         requests accepted before the ready outputs
+                               fall return old or new data, every request
+                               accepted after they rise again new data
 reset and outstanding fills    fills of misses sent before the reset are
                                discarded; no miss is sent until ``l2_idle``
                                has been seen high

@@ -410,8 +410,10 @@ the next tile. The parser works on tile *P* while (*P* - ``oldest_tile``)
 mod 8 is at most ``tiles_ahead``, and stops at the marker that would take it
 beyond. With ``tiles_ahead`` = 0 the records of the current tile are read and
 discarded, so prefetch is off while the stream keeps pace with shading. The
-records of a tile that is already done ((*P* - ``oldest_tile``) mod 8 of 4 or
-more) are read and discarded.
+records of a tile that is already done are read and discarded. Because the
+shader may finish tiles while the stream is empty, the partition counts both
+the parse tile and the oldest tile with 8 bits, advancing its copy of the
+oldest tile by one at each change of ``oldest_tile``.
 
 5.4 Issue
 ---------

@@ -1,0 +1,145 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst : review findings against the plan and their cover
+.. ---------------------------------------------------------------------------
+
+=====================================
+Saalfeld-TCU design review findings
+=====================================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below held for the plan. The table gives the failing
+case, its severity, the fix now in the specification (or the reason for none),
+and the test or run that covers it. Bench runs are named by their ``+test``
+argument.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - Two ports miss one uncached line in consecutive cycles. The second
+       compares the fill buffer before the first allocates, so the line is
+       fetched twice and written into two ways.
+     - high
+     - The fill-buffer compare is made in B1 on registered state, which
+       already holds the allocation of the operation ahead. A fill write is
+       skipped when the line is present.
+     - bench ``dr1``; pipeline model (ownership invariant)
+   * - DR-2
+     - With FILL_LINES 1, misses to distinct lines stream into one bank and
+       the requests granted while the queue fills find it full and are lost.
+     - high
+     - Park credits per bank in the top. A demand is granted only with a
+       credit, so it can always park.
+     - bench ``dr2`` at FILL_LINES 2, and at 1 and 3 as extra benches
+   * - DR-3
+     - Three ways pinned, X and Y share the one free way. Y's fill evicts X
+       before X's replays run, and they miss forever.
+     - high
+     - A replay of a ready line is served from the fill buffer, since its
+       queue entry holds the line number.
+     - bench ``dr3_dr5``; message model (data invariant)
+   * - DR-4
+     - With one fill line, a retry sits ahead of a second request for the
+       line being held, and neither can move.
+     - high
+     - Replays of ready lines are offered before woken retries, and a line is
+       released once written and its parked requests are served.
+     - bench ``dr4``; both models (deadlock check)
+   * - DR-5
+     - A request one stage behind the last replay of a line matches the line
+       while it is released and parks on a free line.
+     - high
+     - A released line is no longer matched, and it becomes free only when no
+       operation in B1 or B2 is served from it.
+     - bench ``dr3_dr5``; pipeline model
+   * - DR-6
+     - Prefetches of a finished tile issue late and pin lines for four more
+       tiles.
+     - medium
+     - Queued prefetches and fills carry their tile number. A done tile's
+       prefetch is dropped at the queue head and in B1, and its fill is
+       written unpinned.
+     - bench ``dr6``; pipeline model (pin invariant)
+   * - DR-7
+     - A reset of gpu_clk alone leaves L2 owing fills, and a stale beat lands
+       in a line allocated after the reset.
+     - high
+     - Input ``l2_idle``: no miss is sent after reset until it is seen high,
+       and beats for lines that are not pending are discarded.
+     - bench ``reset``
+   * - DR-8
+     - Data macros block M1 to M4, and a bank that routes only up to M5 cannot
+       bring the data path out between upright macros.
+     - high
+     - Superseded by R2-4, which forbids turned macros. The macros stand
+       upright in facing pairs around vertical data channels that hold the
+       fill-buffer data and the word pre-select.
+     - bank placement and global route (runs record)
+   * - DR-9
+     - The locked cell counts are twice the estimates.
+     - none
+     - No change: the locked figure is a ceiling. The plan's sizes are held by
+       the trial synthesis report and the utilization target.
+     - trial synthesis record of each level
+   * - DR-10
+     - The first floorplan put both partitions over 56% before growth.
+     - medium
+     - Partitions are sized for 56% of their final cells (synthesized plus
+       16%).
+     - floorplan check script; utilization of each placed partition
+   * - DR-11
+     - Macro inputs with 50 ps hold plus flop-to-flop hold would need about
+       11% of a bank's area in hold buffers.
+     - medium
+     - Macros hang on their own clock branch about 40 ps early, and delay
+       cells may be used for hold repair.
+     - hold-buffer area script at FF (with the clock tree; not run yet)
+   * - R2-1
+     - Port 0 sends A and port 1 sends C to bank 0 in cycle 0, then port 0
+       sends B to bank 1. A waits one cycle and is granted together with B,
+       so two returns reach port 0 in one cycle.
+     - high
+     - The request station holds its request until granted, and each port
+       presents one candidate per cycle, so a port is granted at most once
+       per cycle and its returns never meet.
+     - bench ``review``; crossbar assertion
+   * - R2-2
+     - With two parked misses, six retries and every port holding a new miss
+       for the same bank, the replays of the parked misses wait behind the new
+       requests, which wait for credits that only the replays return.
+     - high
+     - Replays have their own slot per port with priority over the station,
+       need no credit and keep their queue entry until finally served.
+     - bench ``review``; both models (deadlock check)
+   * - R2-3
+     - An invalidate finds no fill outstanding while a ready line still waits
+       for its fill write, clears the valid bits, and the write then lands old
+       texels.
+     - high
+     - The invalidate waits until every fill-buffer line is free, so every
+       write is done or skipped first, and prefetch grants stop meanwhile.
+     - bench ``review``
+   * - R2-4
+     - The plan turns SRAM macros by 90 degrees, which a FinFET layout does
+       not allow.
+     - high
+     - Macros are placed in R0, MX, MY or R180 only. The strip is sized by the
+       upright 46.8 um staging macro and the outline is derived again.
+     - floorplan check script (macro orientation)
+   * - R2-5
+     - With two fill lines and an L2 latency of 100 cycles, most queued
+       prefetches of one bank find no free fill line and are dropped.
+     - high
+     - A prefetch is granted only while the bank has a free fill line. One
+       that still finds none is answered with a retry and stays at its
+       holding register.
+     - bench ``review``

@@ -1,0 +1,64 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst : notes for integrating the TCU hard instance
+.. ---------------------------------------------------------------------------
+
+==================================
+Saalfeld-TCU integration notes
+==================================
+
+1. Instance
+===========
+
+The TCU is delivered as one hard instance, ``tcu_top``, with its own clock
+H-tree and power grid. It contains four bank partitions and one prefetch
+partition, which are hardened separately and assembled inside it. The cluster
+instantiates it once per shader cluster, four times per GPU.
+
+The hand-off views are listed below. Each is rebuilt by ``make`` from the
+repository and is not committed.
+
+=============== ==============================================================
+View            Contents
+=============== ==============================================================
+GDS             final layout of ``tcu_top`` with the partitions merged
+LEF             abstract of ``tcu_top``: outline, pins, M1 to M7 blockages
+Liberty         timing view at SS, TT and FF, one file per corner
+Netlist         final Verilog netlist of each level
+SPEF            extracted parasitics of each level at each corner
+SDC             constraints of ``tcu_top`` in modes ``func`` and ``shift``
+=============== ==============================================================
+
+2. Clock and reset
+==================
+
+``gpu_clk`` enters at the west edge on the strip's centre line and must be
+driven at 1,066 MHz in functional mode and at 100 MHz or less in scan shift.
+The clock is ratio-synchronous to L2 and memory. The instance contains no
+clock-domain crossing.
+
+``gpu_rst_n`` is synchronous and active low and must be held low for at least
+four cycles. A reset of ``gpu_clk`` alone is supported: L2 need not be reset
+with the TCU, provided it drives ``l2_idle`` truthfully.
+
+3. Integration rules
+====================
+
+The following rules are the integrator's to keep. The TCU does not check them.
+
+- The shader reserves a return slot for an ID before it issues a request with
+  that ID, because returns have no ready. An ID is not reused on a port until
+  its return has been seen.
+- L2 never refuses a miss's fill and returns exactly two beats per miss, with
+  the miss's tag, and does not return a tag that has not been requested.
+- ``l2_idle`` is high only while L2 owes this TCU no beat.
+- ``tile_done`` pulses once per finished tile, in stream order, and no more
+  than four tiles are ahead of the oldest unfinished one in the parameter
+  list.
+- ``scan_en`` is held low in functional mode.
+
+4. Power
+========
+
+The grid of ``tcu_top`` runs from M6 to M9, and the chip's grid connects to
+its M8 and M9 straps. The static IR-drop limit is 3% per rail, shared as 1%
+inside each partition and 2% in the top.

@@ -1,0 +1,82 @@
+// ---------------------------------------------------------------------------
+// tcu_pf_filter.v : repeat filter over the last eight lines
+// ---------------------------------------------------------------------------
+
+module tcu_pf_filter #(
+    parameter HISTORY = 8
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+
+    input  wire        line_valid,
+    input  wire [31:0] line_addr,
+    input  wire [2:0]  line_tile,
+    input  wire        line_first,
+
+    output wire [1:0]  queue_release,
+
+    output reg         pass_valid,
+    output reg  [31:0] pass_addr,
+    output reg  [2:0]  pass_tile
+);
+
+    // -----------------------------------------------------------------------
+    // Compare
+    // -----------------------------------------------------------------------
+
+    // The first line after a tile marker carries line_first and is compared
+    // against an empty history, which empties the filter at the marker.
+
+    reg  [32*HISTORY-1:0] history;
+    reg  [HISTORY-1:0]    history_valid;
+    wire [HISTORY-1:0]    history_match;
+    wire                  repeated;
+    wire                  pass;
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < HISTORY; slot = slot + 1) begin : g_match
+            assign history_match[slot] = history_valid[slot] & (history[32*slot +: 32] == line_addr);
+        end
+    endgenerate
+
+    assign repeated = (history_match != {HISTORY{1'b0}}) & ~line_first;
+    assign pass     = line_valid & ~repeated;
+
+    assign queue_release = {line_valid & repeated & line_addr[1], line_valid & repeated & ~line_addr[1]};
+
+    // -----------------------------------------------------------------------
+    // History
+    // -----------------------------------------------------------------------
+
+    wire pass_gclk;
+
+    tcu_clock_gate u_pass_gate (
+        .clk         (clk),
+        .enable      (pass),
+        .test_enable (scan_en),
+        .gated_clk   (pass_gclk)
+    );
+
+    always @(posedge pass_gclk) begin
+        history   <= {history[32*HISTORY-33:0], line_addr};
+        pass_addr <= line_addr;
+        pass_tile <= line_tile;
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            history_valid <= {HISTORY{1'b0}};
+            pass_valid    <= 1'b0;
+        end else begin
+            pass_valid <= pass;
+            if (pass && line_first) begin
+                history_valid <= {{HISTORY-1{1'b0}}, 1'b1};
+            end else if (pass) begin
+                history_valid <= {history_valid[HISTORY-2:0], 1'b1};
+            end
+        end
+    end
+
+endmodule

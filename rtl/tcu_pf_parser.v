@@ -1,0 +1,145 @@
+// ---------------------------------------------------------------------------
+// tcu_pf_parser.v : list word decode and tile window
+// ---------------------------------------------------------------------------
+
+module tcu_pf_parser (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire         word_valid,
+    input  wire [101:0] word_data,
+    output wire         word_pop,
+
+    input  wire [1:0]   tiles_ahead,
+    input  wire [2:0]   oldest_tile,
+
+    output wire         record_valid,
+    input  wire         record_ready,
+    output wire [3:0]   record_level,
+    output wire [31:0]  record_base,
+    output wire [15:2]  record_x0,
+    output wire [15:2]  record_y0,
+    output wire [15:2]  record_x1,
+    output wire [15:2]  record_y1,
+    output wire [2:0]   record_tile,
+    output wire         record_new_tile
+);
+
+    localparam KIND_RECORD = 2'd0;
+    localparam KIND_MARKER = 2'd1;
+
+    // -----------------------------------------------------------------------
+    // Record fields
+    // -----------------------------------------------------------------------
+
+    wire [1:0]  kind;
+    wire [15:0] texel_x0;
+    wire [15:0] texel_y0;
+    wire [15:0] texel_x1;
+    wire [15:0] texel_y1;
+
+    assign kind            = word_data[1:0];
+    assign record_level    = word_data[5:2];
+    assign record_base     = word_data[37:6];
+    assign texel_x0        = word_data[53:38];
+    assign texel_y0        = word_data[69:54];
+    assign texel_x1        = word_data[85:70];
+    assign texel_y1        = word_data[101:86];
+    assign record_x0       = texel_x0[15:2];
+    assign record_y0       = texel_y0[15:2];
+    assign record_x1       = texel_x1[15:2];
+    assign record_y1       = texel_y1[15:2];
+
+    // -----------------------------------------------------------------------
+    // Tile window
+    // -----------------------------------------------------------------------
+
+    // tile_lead is the parse tile minus the oldest unfinished tile, both
+    // counted with 8 bits, kept as one signed difference. It is negative
+    // while the parse tile is already done.
+
+    reg  [7:0] tile_lead;
+    reg  [2:0] parse_tile;
+    reg  [2:0] oldest_seen;
+    reg        new_tile_pending;
+
+    wire       lead_negative;
+    wire       lead_small;
+    wire       lead_within;
+    wire       lead_below;
+    wire       prefetch_off;
+
+    assign lead_negative = tile_lead[7];
+    assign lead_small    = tile_lead[6:2] == 5'd0;
+    assign lead_within   = lead_negative | (lead_small & (tile_lead[1:0] <= tiles_ahead));
+    assign lead_below    = lead_negative | (lead_small & (tile_lead[1:0] < tiles_ahead));
+    assign prefetch_off  = tiles_ahead == 2'd0;
+
+    // -----------------------------------------------------------------------
+    // Word decisions
+    // -----------------------------------------------------------------------
+
+    wire is_record;
+    wire is_marker;
+    wire box_empty;
+    wire record_skip;
+    wire record_take;
+    wire marker_take;
+
+    assign is_record = word_valid & (kind == KIND_RECORD);
+    assign is_marker = word_valid & (kind == KIND_MARKER);
+    assign box_empty = (texel_x1 < texel_x0) | (texel_y1 < texel_y0);
+
+    // A record beyond the window stalls the parser. That happens only after
+    // tiles_ahead was lowered while the parser was ahead.
+    assign record_skip  = is_record & (lead_negative | (lead_within & (prefetch_off | box_empty)));
+    assign record_valid = is_record & ~lead_negative & lead_within & ~prefetch_off & ~box_empty;
+    assign record_take  = record_valid & record_ready;
+    assign marker_take  = is_marker & lead_below;
+
+    assign word_pop = record_skip | record_take | marker_take | (word_valid & kind[1]);
+
+    assign record_tile     = parse_tile;
+    assign record_new_tile = new_tile_pending;
+
+    // -----------------------------------------------------------------------
+    // Tile counts
+    // -----------------------------------------------------------------------
+
+    wire oldest_moved;
+
+    assign oldest_moved = oldest_tile != oldest_seen;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tile_lead        <= 8'd0;
+            parse_tile       <= 3'd0;
+            oldest_seen      <= 3'd0;
+            new_tile_pending <= 1'b0;
+        end else begin
+            oldest_seen <= oldest_tile;
+            if (marker_take && !oldest_moved) begin
+                tile_lead <= tile_lead + 8'd1;
+            end else if (oldest_moved && !marker_take) begin
+                tile_lead <= tile_lead - 8'd1;
+            end
+            if (marker_take) begin
+                parse_tile       <= parse_tile + 3'd1;
+                new_tile_pending <= 1'b1;
+            end else if (record_take) begin
+                new_tile_pending <= 1'b0;
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Checks
+    // -----------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(oldest_moved && oldest_tile != oldest_seen + 3'd1));
+        end
+    end
+
+endmodule

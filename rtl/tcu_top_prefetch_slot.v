@@ -1,0 +1,87 @@
+// ---------------------------------------------------------------------------
+// tcu_top_prefetch_slot.v : prefetch slot and answer register of one bank
+// ---------------------------------------------------------------------------
+
+module tcu_top_prefetch_slot (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        check_enable,
+
+    input  wire        issue,
+    input  wire [29:0] issue_line_addr,
+    input  wire [2:0]  issue_tile,
+    input  wire        granted,
+    output wire        valid,
+    output wire [29:0] line_addr,
+    output wire [2:0]  tile,
+
+    input  wire        bank_done,
+    input  wire        bank_retry,
+    output wire        pf_done,
+    output wire        pf_retry
+);
+
+    reg        valid_q;
+    reg [29:0] line_addr_q;
+    reg [2:0]  tile_q;
+    reg        done_q;
+    reg        retry_q;
+
+    // ------------------------------------------------------------------
+    // Slot
+    // ------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            valid_q <= 1'b0;
+        end else if (issue) begin
+            valid_q <= 1'b1;
+        end else if (granted) begin
+            valid_q <= 1'b0;
+        end
+    end
+
+    wire slot_clk;
+
+    tcu_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (issue),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+    );
+
+    always @(posedge slot_clk) begin
+        line_addr_q <= issue_line_addr;
+        tile_q      <= issue_tile;
+    end
+
+    // The prefetch partition waits for the answer before it issues again.
+    always @(posedge clk) begin
+        if (check_enable) begin
+            assert (!(issue && valid_q));
+        end
+    end
+
+    assign valid     = valid_q;
+    assign line_addr = line_addr_q;
+    assign tile      = tile_q;
+
+    // ------------------------------------------------------------------
+    // Answer register
+    // ------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            done_q  <= 1'b0;
+            retry_q <= 1'b0;
+        end else begin
+            done_q  <= bank_done;
+            retry_q <= bank_retry;
+        end
+    end
+
+    assign pf_done  = done_q;
+    assign pf_retry = retry_q;
+
+endmodule

@@ -1,0 +1,1685 @@
+// ---------------------------------------------------------------------------
+// tcu_tb.sv : self-checking top-level testbench of the texture cache
+// ---------------------------------------------------------------------------
+
+`include "tcu_defs.vh"
+
+module tcu_tb;
+
+    localparam int FILL_LINES = `TCU_FILL_LINES;
+    localparam int PARK_DEPTH = `TCU_PARK_DEPTH;
+    localparam int HIT_LATENCY = 9;
+    localparam int REQUEST_AGE_LIMIT = 20000;
+    localparam logic [31:0] EXPECT_UNSET = 32'hA5A5_A5A5;
+
+    // script operations written by the reference model
+    localparam logic [7:0] OP_WORD = 8'h01;
+    localparam logic [7:0] OP_TILE_DONE = 8'h02;
+    localparam logic [7:0] OP_CHECK = 8'h03;
+    localparam logic [7:0] OP_LOOKUP = 8'h04;
+    localparam logic [7:0] OP_GENERATION = 8'h05;
+    localparam logic [7:0] OP_WAIT_PLIST = 8'h06;
+    localparam logic [7:0] OP_END = 8'hFF;
+    localparam logic [7:0] OP_UNSET = 8'hEE;
+
+    // -----------------------------------------------------------------------
+    // Clock
+    // -----------------------------------------------------------------------
+
+    real  period_ns;
+    real  quarter_ns;
+    logic gpu_clk;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", period_ns)) begin
+            period_ns = 0.938;
+        end
+        quarter_ns = period_ns / 4.0;
+        gpu_clk = 1'b0;
+        forever #(period_ns / 2.0) gpu_clk = ~gpu_clk;
+    end
+
+    // -----------------------------------------------------------------------
+    // Design under test
+    // -----------------------------------------------------------------------
+
+    logic         gpu_rst_n;
+    logic [3:0]   req_valid;
+    logic [55:0]  req_data [4];
+    wire  [3:0]   req_ready;
+    wire  [3:0]   rsp_valid;
+    wire  [135:0] rsp_data [4];
+    wire          l2_req_valid;
+    logic         l2_req_ready;
+    wire  [31:0]  l2_req_addr;
+    wire  [3:0]   l2_req_tag;
+    logic         l2_fill_valid;
+    logic [3:0]   l2_fill_tag;
+    logic         l2_fill_beat;
+    logic [255:0] l2_fill_data;
+    logic         l2_idle;
+    logic         plist_valid;
+    wire          plist_ready;
+    logic [255:0] plist_data;
+    logic         tile_done;
+    logic         scan_en;
+    logic [21:0]  scan_in;
+    wire  [21:0]  scan_out;
+
+    tcu_top dut (
+        .gpu_clk        (gpu_clk),
+        .gpu_rst_n      (gpu_rst_n),
+        .tex0_req_valid (req_valid[0]),
+        .tex0_req_ready (req_ready[0]),
+        .tex0_req_data  (req_data[0]),
+        .tex0_rsp_valid (rsp_valid[0]),
+        .tex0_rsp_data  (rsp_data[0]),
+        .tex1_req_valid (req_valid[1]),
+        .tex1_req_ready (req_ready[1]),
+        .tex1_req_data  (req_data[1]),
+        .tex1_rsp_valid (rsp_valid[1]),
+        .tex1_rsp_data  (rsp_data[1]),
+        .tex2_req_valid (req_valid[2]),
+        .tex2_req_ready (req_ready[2]),
+        .tex2_req_data  (req_data[2]),
+        .tex2_rsp_valid (rsp_valid[2]),
+        .tex2_rsp_data  (rsp_data[2]),
+        .tex3_req_valid (req_valid[3]),
+        .tex3_req_ready (req_ready[3]),
+        .tex3_req_data  (req_data[3]),
+        .tex3_rsp_valid (rsp_valid[3]),
+        .tex3_rsp_data  (rsp_data[3]),
+        .l2_req_valid   (l2_req_valid),
+        .l2_req_ready   (l2_req_ready),
+        .l2_req_addr    (l2_req_addr),
+        .l2_req_tag     (l2_req_tag),
+        .l2_fill_valid  (l2_fill_valid),
+        .l2_fill_tag    (l2_fill_tag),
+        .l2_fill_beat   (l2_fill_beat),
+        .l2_fill_data   (l2_fill_data),
+        .l2_idle        (l2_idle),
+        .plist_valid    (plist_valid),
+        .plist_ready    (plist_ready),
+        .plist_data     (plist_data),
+        .tile_done      (tile_done),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    // -----------------------------------------------------------------------
+    // Bench state
+    // -----------------------------------------------------------------------
+
+    typedef struct {
+        logic [31:0] line;
+        logic [15:0] words;
+        logic [7:0]  id;
+        int          not_before;
+        int          latency;
+    } request_t;
+
+    event  tick;
+    string test_name;
+    int    cycle;
+    int    error_count;
+    bit    stopping;
+    int    max_cycles;
+    logic [31:0] random_state;
+
+    // requests waiting at the ports
+    request_t port_queue [4][$];
+    int       next_id [4];
+    bit       id_busy [4][256];
+
+    // scoreboard of accepted requests
+    bit          pending_valid      [4][256];
+    logic [31:0] pending_line       [4][256];
+    logic [15:0] pending_words      [4][256];
+    int          pending_cycle      [4][256];
+    int          pending_generation [4][256];
+    int          pending_latency    [4][256];
+    int          returned_latency   [4][256];
+    bit          pending_aged       [4][256];
+    int          max_latency;
+    int          outstanding;
+    int          returns_total;
+    int          max_hit_latency;
+    int          window_start;
+    int          window_end;
+    int          window_returns;
+
+    // memory contents
+    int generation;
+    int generation_floor;
+
+    // L2 model
+    bit          l2_busy     [16];
+    logic [31:0] l2_line     [16];
+    int          l2_gen      [16];
+    bit          l2_owed     [16][2];
+    int          l2_due      [16][2];
+    int          l2_tags_busy;
+    int          l2_bank_busy [4];
+    int          l2_bank_peak [4];
+    int          l2_latency_min;
+    int          l2_latency_span;
+    int          l2_gap_max;
+    bit          l2_shuffle;
+    int          l2_ready_percent;
+    bit          l2_ready_hold;
+    int          l2_idle_hold_until;
+    bit          l2_idle_needed;
+    logic [31:0] l2_log [$];
+    int          l2_count [logic [31:0]];
+    int          l2_requests_total;
+    int          last_l2_cycle;
+
+    // parameter list and tiles
+    logic [255:0] plist_queue [$];
+    int           last_plist_cycle;
+    int           invalidate_state;
+    int           invalidate_cycle;
+    int           tile_done_owed;
+
+    // reset
+    int reset_owed;
+    bit reset_active;
+    int reset_e;
+    int reset_f;
+    int first_reset_e;
+    int first_ready_cycle;
+    int accepted_first_ready;
+
+    // -----------------------------------------------------------------------
+    // Helpers
+    // -----------------------------------------------------------------------
+
+    function automatic logic [31:0] random32();
+        random_state ^= random_state << 13;
+        random_state ^= random_state >> 17;
+        random_state ^= random_state << 5;
+        return random_state;
+    endfunction
+
+    function automatic logic [15:0] random_words();
+        logic [31:0] value;
+        value = random32();
+        return value[15:0];
+    endfunction
+
+    function automatic int random_below(int limit);
+        if (limit <= 1) begin
+            return 0;
+        end
+        return int'(random32() % limit);
+    endfunction
+
+    function automatic logic [31:0] texel(logic [31:0] line, logic [3:0] word, int data_generation);
+        logic [31:0] value;
+        value = line * 32'h9E3779B1 + {28'd0, word} * 32'h85EBCA6B
+              + data_generation * 32'hC2B2AE35 + 32'h27D4EB2F;
+        return value ^ (value >> 15);
+    endfunction
+
+    function automatic logic [31:0] line_of(int bank, int set_index, int tag);
+        return {tag[23:0], set_index[5:0], bank[1:0]};
+    endfunction
+
+    function automatic logic [255:0] record_word(int level, logic [31:0] base, int x0, int y0, int x1, int y1);
+        logic [255:0] word;
+        word = '0;
+        word[5:2] = level[3:0];
+        word[37:6] = base;
+        word[53:38] = x0[15:0];
+        word[69:54] = y0[15:0];
+        word[85:70] = x1[15:0];
+        word[101:86] = y1[15:0];
+        return word;
+    endfunction
+
+    function automatic logic [255:0] config_word(int register, int value);
+        logic [255:0] word;
+        word = '0;
+        word[1:0] = 2'd2;
+        word[5:2] = register[3:0];
+        word[7:6] = value[1:0];
+        return word;
+    endfunction
+
+    function automatic logic [255:0] marker_word();
+        return 256'd1;
+    endfunction
+
+    function automatic void fail(string message);
+        if (stopping) begin
+            return;
+        end
+        $display("ERROR cycle %0d: %s", cycle, message);
+        error_count++;
+        if (error_count >= 5) begin
+            stopping = 1'b1;
+            $display("test %s stopped after %0d errors", test_name, error_count);
+            $display("BENCH FAIL");
+            $finish;
+        end
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Per-cycle checks and stimulus
+    // -----------------------------------------------------------------------
+
+    function automatic bit in_reset_window(int offset);
+        return cycle >= reset_e + offset && cycle <= reset_f + 3;
+    endfunction
+
+    function automatic void clear_scoreboard();
+        for (int port = 0; port < 4; port++) begin
+            for (int id = 0; id < 256; id++) begin
+                if (pending_valid[port][id]) begin
+                    pending_valid[port][id] = 1'b0;
+                    id_busy[port][id] = 1'b0;
+                end
+            end
+        end
+        outstanding = 0;
+    endfunction
+
+    function automatic void check_return(int port);
+        logic [7:0] id;
+        int         latency;
+        bit         matched;
+        id = rsp_data[port][135:128];
+        if (!pending_valid[port][id]) begin
+            fail($sformatf("port %0d returned ID %0d, which is not outstanding", port, id));
+            return;
+        end
+        matched = 1'b0;
+        for (int data_generation = pending_generation[port][id]; data_generation <= generation; data_generation++) begin
+            bit same;
+            same = 1'b1;
+            for (int k = 0; k < 4; k++) begin
+                if (rsp_data[port][32 * k +: 32] !== texel(pending_line[port][id], pending_words[port][id][4 * k +: 4], data_generation)) begin
+                    same = 1'b0;
+                end
+            end
+            matched |= same;
+        end
+        if (!matched) begin
+            fail($sformatf("port %0d ID %0d line %08h words %04h: texels %032h, expected %08h %08h %08h %08h (generation %0d)",
+                           port, id, pending_line[port][id], pending_words[port][id], rsp_data[port][127:0],
+                           texel(pending_line[port][id], pending_words[port][id][15:12], generation),
+                           texel(pending_line[port][id], pending_words[port][id][11:8], generation),
+                           texel(pending_line[port][id], pending_words[port][id][7:4], generation),
+                           texel(pending_line[port][id], pending_words[port][id][3:0], generation), generation));
+        end
+        latency = cycle - pending_cycle[port][id];
+        if (latency < HIT_LATENCY) begin
+            fail($sformatf("port %0d ID %0d returned after %0d cycles, below the hit latency", port, id, latency));
+        end
+        if (pending_latency[port][id] != 0 && latency != pending_latency[port][id]) begin
+            fail($sformatf("port %0d ID %0d line %08h returned after %0d cycles, expected %0d",
+                           port, id, pending_line[port][id], latency, pending_latency[port][id]));
+        end
+        if (latency > max_latency) begin
+            max_latency = latency;
+        end
+        if (pending_latency[port][id] == HIT_LATENCY && latency > max_hit_latency) begin
+            max_hit_latency = latency;
+        end
+        if (cycle >= window_start && cycle < window_end) begin
+            window_returns++;
+        end
+        returned_latency[port][id] = latency;
+        pending_valid[port][id] = 1'b0;
+        id_busy[port][id] = 1'b0;
+        outstanding--;
+        returns_total++;
+    endfunction
+
+    function automatic void sample_returns();
+        if (cycle == reset_e) begin
+            clear_scoreboard();
+        end
+        for (int port = 0; port < 4; port++) begin
+            if (rsp_valid[port] !== 1'b1) begin
+                continue;
+            end
+            if (cycle >= reset_e && cycle <= reset_e + 1) begin
+                continue;
+            end
+            if (in_reset_window(2)) begin
+                fail($sformatf("port %0d return valid during reset", port));
+                continue;
+            end
+            check_return(port);
+        end
+    endfunction
+
+    function automatic void check_unknown();
+        if (cycle < first_reset_e + 5) begin
+            return;
+        end
+        if ($isunknown(req_ready) || $isunknown(rsp_valid) || $isunknown(l2_req_valid) || $isunknown(plist_ready)) begin
+            fail($sformatf("unknown control output: ready %b return valid %b l2_req_valid %b plist_ready %b",
+                           req_ready, rsp_valid, l2_req_valid, plist_ready));
+        end
+    endfunction
+
+    function automatic void drive_reset();
+        if (reset_owed > 0) begin
+            if (!reset_active) begin
+                reset_active = 1'b1;
+                reset_e = cycle + 1;
+                reset_f = 1 << 30;
+                l2_idle_needed = 1'b1;
+            end
+            gpu_rst_n = 1'b0;
+            reset_owed--;
+        end else if (reset_active) begin
+            gpu_rst_n = 1'b1;
+            reset_active = 1'b0;
+            reset_f = cycle + 1;
+            first_ready_cycle = 0;
+            accepted_first_ready = 0;
+        end
+    endfunction
+
+    function automatic void check_ready_rules();
+        if (in_reset_window(1)) begin
+            if (req_ready !== 4'b0 || plist_ready !== 1'b0) begin
+                fail($sformatf("ready high in reset window (ready %b plist_ready %b, reset edges %0d and %0d)",
+                               req_ready, plist_ready, reset_e, reset_f));
+            end
+        end else if (first_ready_cycle == 0 && cycle > reset_f && req_ready != 4'b0) begin
+            first_ready_cycle = cycle;
+        end
+    endfunction
+
+    function automatic void drive_ports();
+        for (int port = 0; port < 4; port++) begin
+            if (port_queue[port].size() > 0 && port_queue[port][0].not_before <= cycle) begin
+                request_t request;
+                request = port_queue[port][0];
+                req_valid[port] = 1'b1;
+                req_data[port] = {request.id, request.words, request.line};
+                if (req_ready[port] === 1'b1) begin
+                    void'(port_queue[port].pop_front());
+                    if (cycle == first_ready_cycle) begin
+                        accepted_first_ready++;
+                    end
+                    if (in_reset_window(0)) begin
+                        id_busy[port][request.id] = 1'b0;
+                        continue;
+                    end
+                    if (pending_valid[port][request.id]) begin
+                        fail($sformatf("bench issued ID %0d twice on port %0d", request.id, port));
+                    end
+                    pending_valid[port][request.id] = 1'b1;
+                    pending_line[port][request.id] = request.line;
+                    pending_words[port][request.id] = request.words;
+                    pending_cycle[port][request.id] = cycle;
+                    pending_generation[port][request.id] = generation_floor;
+                    pending_latency[port][request.id] = request.latency;
+                    pending_aged[port][request.id] = 1'b0;
+                    outstanding++;
+                end
+            end else begin
+                req_valid[port] = 1'b0;
+                req_data[port] = {random_words(), random_words(), random32()};
+                req_data[port][55:48] = 8'(random_below(256));
+            end
+        end
+    endfunction
+
+    function automatic void drive_plist();
+        if (plist_queue.size() > 0) begin
+            plist_valid = 1'b1;
+            plist_data = plist_queue[0];
+            if (plist_ready === 1'b1) begin
+                logic [255:0] word;
+                word = plist_queue.pop_front();
+                last_plist_cycle = cycle;
+                if (!in_reset_window(0) && word[1:0] == 2'd2 && word[5:2] == 4'd1) begin
+                    invalidate_state = 1;
+                    invalidate_cycle = cycle;
+                end
+            end
+        end else begin
+            plist_valid = 1'b0;
+            plist_data = {8{random32()}};
+        end
+    endfunction
+
+    function automatic void track_invalidate();
+        // requests accepted before the ready outputs fall may still see old data
+        if (invalidate_state == 1 && req_ready == 4'b0 && plist_ready == 1'b0) begin
+            generation_floor = generation;
+            invalidate_state = 2;
+        end else if (invalidate_state == 1 && cycle > invalidate_cycle + 400) begin
+            fail("ready outputs did not fall after an invalidate");
+            invalidate_state = 0;
+        end else if (invalidate_state == 2 && (req_ready != 4'b0 || plist_ready == 1'b1)) begin
+            if (outstanding != 0) begin
+                fail($sformatf("ready rose after an invalidate with %0d requests still outstanding", outstanding));
+            end
+            if (l2_tags_busy != 0) begin
+                fail($sformatf("ready rose after an invalidate with %0d fills still owed", l2_tags_busy));
+            end
+            invalidate_state = 0;
+        end
+    endfunction
+
+    function automatic void drive_tile_done();
+        if (tile_done_owed > 0 && tile_done !== 1'b1) begin
+            tile_done = 1'b1;
+            tile_done_owed--;
+        end else begin
+            tile_done = 1'b0;
+        end
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // L2 model
+    // -----------------------------------------------------------------------
+
+    function automatic void drive_l2_ready();
+        if (reset_active || l2_ready_hold) begin
+            l2_req_ready = 1'b0;
+        end else begin
+            l2_req_ready = random_below(100) < l2_ready_percent;
+        end
+    endfunction
+
+    function automatic void sample_l2_request();
+        logic [3:0]  tag;
+        logic [31:0] line;
+        int          bank;
+        int          latency;
+        int          first;
+        if (l2_req_valid !== 1'b1 || (cycle >= reset_e && cycle <= reset_e + 1)) begin
+            return;
+        end
+        if (in_reset_window(2)) begin
+            fail("l2_req_valid during reset");
+            return;
+        end
+        if (l2_idle_needed) begin
+            fail($sformatf("L2 request for line %08h before l2_idle was seen high", l2_req_addr));
+            return;
+        end
+        if (l2_req_ready !== 1'b1) begin
+            return;
+        end
+        tag = l2_req_tag;
+        line = l2_req_addr;
+        bank = tag[3:2];
+        if (line[1:0] != tag[3:2]) begin
+            fail($sformatf("L2 request for line %08h carries tag %h of another bank", line, tag));
+        end
+        if (tag[1:0] >= FILL_LINES) begin
+            fail($sformatf("L2 request tag %h names a fill line beyond %0d", tag, FILL_LINES));
+        end
+        if (l2_busy[tag]) begin
+            fail($sformatf("L2 tag %h reused for line %08h before both beats of line %08h arrived", tag, line, l2_line[tag]));
+            return;
+        end
+        latency = l2_latency_min + random_below(l2_latency_span + 1);
+        first = l2_shuffle ? random_below(2) : 0;
+        l2_busy[tag] = 1'b1;
+        l2_line[tag] = line;
+        l2_gen[tag] = generation;
+        l2_owed[tag][0] = 1'b1;
+        l2_owed[tag][1] = 1'b1;
+        l2_due[tag][first] = cycle + latency;
+        l2_due[tag][1 - first] = cycle + latency + 1 + random_below(l2_gap_max + 1);
+        l2_tags_busy++;
+        l2_bank_busy[bank]++;
+        if (l2_bank_busy[bank] > l2_bank_peak[bank]) begin
+            l2_bank_peak[bank] = l2_bank_busy[bank];
+        end
+        l2_log.push_back(line);
+        if (l2_count.exists(line)) begin
+            l2_count[line]++;
+        end else begin
+            l2_count[line] = 1;
+        end
+        l2_requests_total++;
+        last_l2_cycle = cycle;
+    endfunction
+
+    function automatic void drive_fill();
+        int chosen_tag;
+        int chosen_beat;
+        int eligible;
+        chosen_tag = -1;
+        chosen_beat = 0;
+        eligible = 0;
+        for (int tag = 0; tag < 16; tag++) begin
+            for (int beat = 0; beat < 2; beat++) begin
+                if (l2_owed[tag][beat] && l2_due[tag][beat] <= cycle) begin
+                    eligible++;
+                    if (chosen_tag < 0 || (l2_shuffle && random_below(eligible) == 0)
+                        || (!l2_shuffle && l2_due[tag][beat] < l2_due[chosen_tag][chosen_beat])) begin
+                        chosen_tag = tag;
+                        chosen_beat = beat;
+                    end
+                end
+            end
+        end
+        if (chosen_tag < 0) begin
+            l2_fill_valid = 1'b0;
+            l2_fill_tag = 4'(random_below(16));
+            l2_fill_beat = random_below(2) == 1;
+            l2_fill_data = {8{random32()}};
+            return;
+        end
+        l2_fill_valid = 1'b1;
+        l2_fill_tag = chosen_tag[3:0];
+        l2_fill_beat = chosen_beat[0];
+        for (int word = 0; word < 8; word++) begin
+            l2_fill_data[32 * word +: 32] = texel(l2_line[chosen_tag], 4'(chosen_beat * 8 + word), l2_gen[chosen_tag]);
+        end
+        l2_owed[chosen_tag][chosen_beat] = 1'b0;
+        if (!l2_owed[chosen_tag][0] && !l2_owed[chosen_tag][1]) begin
+            l2_busy[chosen_tag] = 1'b0;
+            l2_tags_busy--;
+            l2_bank_busy[chosen_tag / 4]--;
+        end
+    endfunction
+
+    function automatic void drive_l2_idle();
+        l2_idle = l2_tags_busy == 0 && cycle >= l2_idle_hold_until;
+        if (l2_idle && !reset_active && cycle >= reset_f) begin
+            l2_idle_needed = 1'b0;
+        end
+    endfunction
+
+    // -----------------------------------------------------------------------
+    // Watchdog
+    // -----------------------------------------------------------------------
+
+    function automatic void watchdog();
+        if (cycle > max_cycles && !stopping) begin
+            stopping = 1'b1;
+            $display("ERROR cycle %0d: watchdog, test %s did not finish", cycle, test_name);
+            $display("BENCH FAIL");
+            $finish;
+        end
+        if (cycle % 128 == 0) begin
+            for (int port = 0; port < 4; port++) begin
+                for (int id = 0; id < 256; id++) begin
+                    if (pending_valid[port][id] && !pending_aged[port][id] && cycle - pending_cycle[port][id] > REQUEST_AGE_LIMIT) begin
+                        fail($sformatf("port %0d ID %0d line %08h accepted in cycle %0d has not returned",
+                                       port, id, pending_line[port][id], pending_cycle[port][id]));
+                        pending_aged[port][id] = 1'b1;
+                    end
+                end
+            end
+        end
+    endfunction
+
+    function automatic void step();
+        cycle++;
+        sample_returns();
+        check_unknown();
+        check_ready_rules();
+        track_invalidate();
+        drive_reset();
+        drive_l2_ready();
+        sample_l2_request();
+        drive_ports();
+        drive_plist();
+        drive_tile_done();
+        drive_fill();
+        drive_l2_idle();
+        watchdog();
+    endfunction
+
+    initial begin
+        @(posedge gpu_clk);
+        forever begin
+            #(quarter_ns);
+            step();
+            ->tick;
+            @(posedge gpu_clk);
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Test steps
+    // -----------------------------------------------------------------------
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(tick);
+    endtask
+
+    task automatic apply_reset(int length);
+        reset_owed = length;
+        wait_cycles(length + 1);
+    endtask
+
+    task automatic wait_ready(int limit);
+        int start;
+        start = cycle;
+        while (req_ready != 4'b1111) begin
+            if (cycle - start > limit) begin
+                fail("ready outputs did not rise");
+                return;
+            end
+            wait_cycles(1);
+        end
+    endtask
+
+    task automatic set_l2(int latency_min, int latency_span, int gap_max, bit shuffle, int ready_percent);
+        l2_latency_min = latency_min;
+        l2_latency_span = latency_span;
+        l2_gap_max = gap_max;
+        l2_shuffle = shuffle;
+        l2_ready_percent = ready_percent;
+    endtask
+
+    task automatic push_lookup(input int port, input logic [31:0] line, input logic [15:0] words,
+                               input int latency, input int not_before, output int id);
+        request_t request;
+        id = -1;
+        while (id < 0) begin
+            for (int step_count = 0; step_count < 256 && id < 0; step_count++) begin
+                int candidate;
+                candidate = (next_id[port] + step_count) % 256;
+                if (!id_busy[port][candidate]) begin
+                    id = candidate;
+                end
+            end
+            if (id < 0) begin
+                wait_cycles(1);
+            end
+        end
+        next_id[port] = (id + 1) % 256;
+        id_busy[port][id] = 1'b1;
+        request.line = line;
+        request.words = words;
+        request.id = id[7:0];
+        request.not_before = not_before;
+        request.latency = latency;
+        port_queue[port].push_back(request);
+    endtask
+
+    task automatic lookup(int port, logic [31:0] line, int latency = 0, int not_before = 0);
+        int id;
+        push_lookup(port, line, random_words(), latency, not_before, id);
+    endtask
+
+    task automatic wait_returned(int port, int id, int limit);
+        int start;
+        start = cycle;
+        while (id_busy[port][id]) begin
+            if (cycle - start > limit) begin
+                fail($sformatf("port %0d ID %0d did not return within %0d cycles", port, id, limit));
+                return;
+            end
+            wait_cycles(1);
+        end
+    endtask
+
+    task automatic lookup_wait(int port, logic [31:0] line, int latency = 0);
+        int id;
+        push_lookup(port, line, random_words(), latency, 0, id);
+        wait_returned(port, id, 3000);
+    endtask
+
+    function automatic bit ports_empty();
+        return port_queue[0].size() == 0 && port_queue[1].size() == 0
+            && port_queue[2].size() == 0 && port_queue[3].size() == 0;
+    endfunction
+
+    task automatic wait_drain(int limit);
+        int start;
+        start = cycle;
+        while (!ports_empty() || outstanding != 0) begin
+            if (cycle - start > limit) begin
+                for (int port = 0; port < 4; port++) begin
+                    for (int id = 0; id < 256; id++) begin
+                        if (pending_valid[port][id]) begin
+                            $display("  outstanding: port %0d ID %0d line %08h since cycle %0d",
+                                     port, id, pending_line[port][id], pending_cycle[port][id]);
+                        end
+                    end
+                end
+                fail($sformatf("%0d requests still outstanding and %0d queued after %0d cycles", outstanding,
+                               port_queue[0].size() + port_queue[1].size() + port_queue[2].size() + port_queue[3].size(), limit));
+                return;
+            end
+            wait_cycles(1);
+        end
+    endtask
+
+    task automatic wait_quiet(int quiet, int limit);
+        int start;
+        start = cycle;
+        while (!ports_empty() || outstanding != 0 || l2_tags_busy != 0 || cycle - start < quiet
+               || cycle < l2_idle_hold_until + quiet
+               || cycle - last_l2_cycle < quiet || cycle - last_plist_cycle < quiet) begin
+            if (cycle - start > limit) begin
+                fail($sformatf("no quiet period within %0d cycles (%0d outstanding, %0d fills owed)",
+                               limit, outstanding, l2_tags_busy));
+                return;
+            end
+            wait_cycles(1);
+        end
+    endtask
+
+    task automatic wait_plist(int limit);
+        int start;
+        start = cycle;
+        while (plist_queue.size() != 0) begin
+            if (cycle - start > limit) begin
+                fail("parameter-list words not accepted");
+                return;
+            end
+            wait_cycles(1);
+        end
+    endtask
+
+    task automatic pulse_tile_done(int count);
+        tile_done_owed += count;
+        while (tile_done_owed != 0) begin
+            wait_cycles(1);
+        end
+        wait_cycles(2);
+    endtask
+
+    task automatic warm(logic [31:0] lines [$]);
+        foreach (lines[index]) begin
+            lookup(index % 4, lines[index]);
+        end
+        wait_drain(20000);
+        wait_quiet(16, 2000);
+    endtask
+
+    task automatic expect_l2_count(logic [31:0] line, int count, string label);
+        int seen;
+        seen = l2_count.exists(line) ? l2_count[line] : 0;
+        if (seen != count) begin
+            fail($sformatf("%s: line %08h requested from L2 %0d times, expected %0d", label, line, seen, count));
+        end
+    endtask
+
+    task automatic prefetch_line(logic [31:0] line);
+        plist_queue.push_back(record_word(0, line, 0, 0, 0, 0));
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Scripts from the reference model
+    // -----------------------------------------------------------------------
+
+    logic [263:0] script_memory [0:2047];
+    logic [31:0]  expect_memory [0:4095];
+
+    task automatic compare_checkpoint(int checkpoint, int first, int count, bit ordered);
+        logic [31:0] seen [$];
+        logic [31:0] wanted [$];
+        seen = l2_log;
+        for (int index = 0; index < count; index++) begin
+            wanted.push_back(expect_memory[first + index]);
+            if (expect_memory[first + index] === EXPECT_UNSET) begin
+                fail($sformatf("checkpoint %0d: expected-address file is short", checkpoint));
+                return;
+            end
+        end
+        if (seen.size() != count) begin
+            fail($sformatf("checkpoint %0d: %0d L2 requests, expected %0d", checkpoint, seen.size(), count));
+        end
+        foreach (wanted[index]) begin
+            int found [$];
+            found = seen.find_first_index(item) with (item == wanted[index]);
+            if (found.size() == 0) begin
+                fail($sformatf("checkpoint %0d: no L2 request for line %08h", checkpoint, wanted[index]));
+            end else begin
+                seen.delete(found[0]);
+            end
+        end
+        foreach (seen[index]) begin
+            fail($sformatf("checkpoint %0d: unexpected L2 request for line %08h", checkpoint, seen[index]));
+        end
+        if (ordered) begin
+            for (int bank = 0; bank < 4; bank++) begin
+                logic [31:0] got [$];
+                logic [31:0] want [$];
+                got = l2_log.find(item) with (item[1:0] == bank[1:0]);
+                want = wanted.find(item) with (item[1:0] == bank[1:0]);
+                for (int index = 0; index < got.size() && index < want.size(); index++) begin
+                    if (got[index] != want[index]) begin
+                        fail($sformatf("checkpoint %0d: bank %0d L2 request %0d is line %08h, expected %08h in stream order",
+                                       checkpoint, bank, index, got[index], want[index]));
+                        break;
+                    end
+                end
+            end
+        end
+        l2_log.delete();
+    endtask
+
+    task automatic run_script(string script_file, string expect_file);
+        int pc;
+        int expected;
+        int checkpoint;
+        for (int index = 0; index < 2048; index++) begin
+            script_memory[index] = {OP_UNSET, 256'd0};
+        end
+        for (int index = 0; index < 4096; index++) begin
+            expect_memory[index] = EXPECT_UNSET;
+        end
+        $readmemh(script_file, script_memory);
+        $readmemh(expect_file, expect_memory);
+        if (script_memory[0][263:256] == OP_UNSET) begin
+            fail($sformatf("script %s is missing or empty", script_file));
+            return;
+        end
+        l2_log.delete();
+        pc = 0;
+        expected = 0;
+        checkpoint = 0;
+        forever begin
+            logic [7:0]   op;
+            logic [255:0] data;
+            op = script_memory[pc][263:256];
+            data = script_memory[pc][255:0];
+            pc++;
+            case (op)
+                OP_WORD: begin
+                    while (!ports_empty()) begin
+                        wait_cycles(1);
+                    end
+                    plist_queue.push_back(data);
+                end
+                OP_TILE_DONE: begin
+                    pulse_tile_done(1);
+                end
+                OP_CHECK: begin
+                    wait_quiet(200, 20000);
+                    compare_checkpoint(checkpoint, expected, int'(data[15:0]), data[16]);
+                    expected += int'(data[15:0]);
+                    checkpoint++;
+                end
+                OP_LOOKUP: begin
+                    int id;
+                    int port;
+                    port = data[51:50];
+                    if (data[49]) begin
+                        wait_drain(5000);
+                        push_lookup(port, data[31:0], data[47:32], data[48] ? HIT_LATENCY : 0, 0, id);
+                        wait_returned(port, id, 5000);
+                    end else begin
+                        push_lookup(port, data[31:0], data[47:32], 0, 0, id);
+                    end
+                end
+                OP_GENERATION: begin
+                    generation++;
+                end
+                OP_WAIT_PLIST: begin
+                    wait_plist(5000);
+                end
+                OP_END: begin
+                    if (expect_memory[expected] !== EXPECT_UNSET) begin
+                        fail($sformatf("expected-address file has entries beyond the %0d that the script checks", expected));
+                    end
+                    $display("script %s: %0d checkpoints, %0d L2 requests compared", script_file, checkpoint, expected);
+                    return;
+                end
+                default: begin
+                    fail($sformatf("script %s: unknown operation %h at entry %0d", script_file, op, pc - 1));
+                    return;
+                end
+            endcase
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // workload: four conflict-free hit streams
+    // -----------------------------------------------------------------------
+
+    task automatic test_workload();
+        logic [31:0] lines [$];
+        int per_port;
+        int issued [4];
+        int start;
+        real rate;
+        set_l2(4, 8, 2, 1'b1, 100);
+        for (int bank = 0; bank < 4; bank++) begin
+            for (int set_index = 0; set_index < 64; set_index++) begin
+                lines.push_back(line_of(bank, set_index, 24'h101));
+                lines.push_back(line_of(bank, set_index, 24'h102));
+            end
+        end
+        warm(lines);
+
+        // port P sends its k-th lookup to bank (P + k) mod 4
+        per_port = 1500;
+        start = cycle;
+        window_start = start + 40;
+        window_end = start + per_port - 40;
+        window_returns = 0;
+        issued = '{default: 0};
+        while (issued[0] < per_port || issued[1] < per_port || issued[2] < per_port || issued[3] < per_port) begin
+            for (int port = 0; port < 4; port++) begin
+                while (issued[port] < per_port && port_queue[port].size() < 4) begin
+                    lookup(port, line_of((port + issued[port]) % 4, random_below(64), 24'h101 + random_below(2)), HIT_LATENCY);
+                    issued[port]++;
+                end
+            end
+            wait_cycles(1);
+        end
+        wait_drain(2000);
+        rate = real'(window_returns) / real'(window_end - window_start);
+        $display("FIGURE lookups_per_cycle %0.3f", rate);
+        $display("FIGURE hit_latency_cycles %0d", max_hit_latency);
+        $display("FIGURE workload_start_ns %0.1f", window_start * period_ns);
+        $display("FIGURE workload_end_ns %0.1f", window_end * period_ns);
+        if (rate < 4.0) begin
+            fail($sformatf("sustained rate %0.3f lookups per cycle, below 4", rate));
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // conflicts: ports meeting in one bank
+    // -----------------------------------------------------------------------
+
+    task automatic test_conflicts();
+        logic [31:0] lines [$];
+        int last_granted [4];
+        int issued [4];
+        set_l2(4, 8, 2, 1'b1, 100);
+        for (int bank = 0; bank < 4; bank++) begin
+            for (int set_index = 0; set_index < 16; set_index++) begin
+                lines.push_back(line_of(bank, set_index, 24'h201));
+            end
+        end
+        warm(lines);
+        last_granted = '{default: -1};
+
+        // isolated bursts: grants in round-robin order after the last port granted
+        for (int burst = 0; burst < 48; burst++) begin
+            int bank;
+            logic [3:0] mask;
+            int ids [4];
+            int members;
+            int start;
+            int order [4];
+            bank = random_below(4);
+            mask = 4'(1 + random_below(15));
+            start = cycle + 2;
+            members = 0;
+            for (int port = 0; port < 4; port++) begin
+                if (mask[port]) begin
+                    push_lookup(port, line_of(bank, random_below(16), 24'h201), random_words(), 0, start, ids[port]);
+                    members++;
+                end
+            end
+            wait_drain(200);
+            wait_cycles(4);
+            order = '{default: -1};
+            for (int port = 0; port < 4; port++) begin
+                if (mask[port]) begin
+                    int rank;
+                    rank = returned_latency[port][ids[port]] - HIT_LATENCY;
+                    if (rank < 0 || rank >= members || order[rank] >= 0) begin
+                        fail($sformatf("burst %0d to bank %0d: port %0d latency %0d, expected %0d to %0d, each once",
+                                       burst, bank, port, returned_latency[port][ids[port]], HIT_LATENCY, HIT_LATENCY + members - 1));
+                    end else begin
+                        order[rank] = port;
+                    end
+                end
+            end
+            if (last_granted[bank] >= 0) begin
+                int expected_rank;
+                expected_rank = 0;
+                for (int offset = 1; offset <= 4; offset++) begin
+                    int port;
+                    port = (last_granted[bank] + offset) % 4;
+                    if (mask[port]) begin
+                        if (order[expected_rank] != port) begin
+                            fail($sformatf("burst %0d to bank %0d (ports %b, last granted %0d): grant %0d went to port %0d, expected port %0d",
+                                           burst, bank, mask, last_granted[bank], expected_rank, order[expected_rank], port));
+                        end
+                        expected_rank++;
+                    end
+                end
+            end
+            if (order[members - 1] >= 0) begin
+                last_granted[bank] = order[members - 1];
+            end
+        end
+
+        // random traffic, mostly into bank 0
+        issued = '{default: 0};
+        while (issued[0] < 400 || issued[1] < 400 || issued[2] < 400 || issued[3] < 400) begin
+            for (int port = 0; port < 4; port++) begin
+                if (issued[port] < 400 && port_queue[port].size() < 3 && random_below(100) < 70) begin
+                    int bank;
+                    bank = random_below(2) == 0 ? 0 : random_below(4);
+                    lookup(port, line_of(bank, random_below(16), 24'h201), 0, cycle + random_below(3));
+                    issued[port]++;
+                end
+            end
+            wait_cycles(1);
+        end
+        wait_drain(3000);
+    endtask
+
+    // -----------------------------------------------------------------------
+    // misses: fills with latency, reordered beats, gaps and back-pressure
+    // -----------------------------------------------------------------------
+
+    task automatic test_misses();
+        int issued [4];
+        set_l2(1, 60, 6, 1'b1, 60);
+
+        // random lines, six tags per set in sixteen sets of each bank
+        issued = '{default: 0};
+        while (issued[0] < 300 || issued[1] < 300 || issued[2] < 300 || issued[3] < 300) begin
+            for (int port = 0; port < 4; port++) begin
+                if (issued[port] < 300 && port_queue[port].size() < 3 && random_below(100) < 60) begin
+                    lookup(port, line_of(random_below(4), random_below(16), 24'h300 + random_below(6)), 0, cycle + random_below(2));
+                    issued[port]++;
+                end
+            end
+            wait_cycles(1);
+        end
+        wait_drain(6000);
+        for (int bank = 0; bank < 4; bank++) begin
+            if (l2_bank_peak[bank] != FILL_LINES) begin
+                fail($sformatf("bank %0d had at most %0d fills outstanding, expected %0d", bank, l2_bank_peak[bank], FILL_LINES));
+            end
+        end
+
+        // L2 holds off requests while misses pile up
+        l2_ready_hold = 1'b1;
+        for (int index = 0; index < 64; index++) begin
+            lookup(index % 4, line_of(random_below(4), random_below(64), 24'h310 + index));
+        end
+        wait_cycles(150);
+        l2_ready_hold = 1'b0;
+        wait_drain(6000);
+
+        // shortest latency, beats in order and back to back
+        set_l2(1, 0, 0, 1'b0, 100);
+        for (int index = 0; index < 256; index++) begin
+            lookup(index % 4, line_of(index % 4, (index / 4) % 64, 24'h320 + index / 64));
+        end
+        wait_drain(6000);
+
+        // four ports on one missing line, with beats reversed and far apart
+        set_l2(2, 20, 12, 1'b1, 100);
+        for (int round = 0; round < 24; round++) begin
+            logic [31:0] line;
+            line = line_of(round % 4, 32 + round, 24'h330);
+            for (int port = 0; port < 4; port++) begin
+                lookup(port, line, 0, cycle + 1 + random_below(4));
+            end
+            wait_drain(1000);
+            expect_l2_count(line, 1, "one line, four ports");
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // reset in mid-traffic, with fills still owed by L2
+    // -----------------------------------------------------------------------
+
+    task automatic reset_with_fills_owed(int tag_base);
+        int ready_rise;
+        logic [31:0] prefetched;
+
+        // misses in flight, with L2 slow
+        set_l2(40, 40, 4, 1'b1, 100);
+        for (int index = 0; index < 24; index++) begin
+            lookup(index % 4, line_of(index % 4, index, tag_base + index));
+        end
+        while (l2_tags_busy < 6) begin
+            wait_cycles(1);
+        end
+        for (int port = 0; port < 4; port++) begin
+            for (int index = 0; index < 3; index++) begin
+                lookup(port, line_of(port, 40 + index, tag_base + 'h40 + index));
+            end
+        end
+        plist_queue.push_back(config_word(0, 0));
+        wait_cycles(3);
+
+        // tile_done during reset is ignored and L2 stays busy afterwards
+        l2_idle_hold_until = cycle + 160;
+        tile_done_owed = 2;
+        reset_owed = 8;
+        wait_cycles(3);
+        for (int port = 0; port < 4; port++) begin
+            lookup(port, line_of(port, 44, tag_base + 'h40));
+        end
+        wait_cycles(6);
+        if (tile_done_owed != 0) begin
+            fail("tile_done pulses were not driven during reset");
+        end
+        prefetched = line_of(2, 50, tag_base + 'h80);
+        prefetch_line(prefetched);
+        wait_ready(40);
+        ready_rise = first_ready_cycle;
+        if (ready_rise < reset_f + 4) begin
+            fail($sformatf("ready rose in cycle %0d, before edge f + 4 (%0d)", ready_rise, reset_f + 4));
+        end
+
+        // the lookups of the first ready cycle refill their lines after l2_idle
+        wait_drain(3000);
+        wait_quiet(40, 3000);
+        expect_l2_count(prefetched, 1, "tile 0 prefetch after reset");
+        if (accepted_first_ready == 0) begin
+            fail("no request accepted in the first ready cycle after reset");
+        end
+        for (int port = 0; port < 4; port++) begin
+            lookup_wait(port, line_of(port, 40, tag_base + 'h40));
+            lookup_wait(port, line_of(port, 40, tag_base + 'h40), HIT_LATENCY);
+        end
+        lookup_wait(2, prefetched, HIT_LATENCY);
+    endtask
+
+    task automatic test_reset();
+        logic [31:0] lines [$];
+        set_l2(4, 8, 2, 1'b1, 100);
+        for (int index = 0; index < 32; index++) begin
+            lines.push_back(line_of(index % 4, index / 4, 24'h401));
+        end
+        warm(lines);
+        reset_with_fills_owed(24'h500);
+        reset_with_fills_owed(24'h600);
+
+        // a short reset with hits in flight and no fill owed
+        set_l2(4, 8, 2, 1'b1, 100);
+        for (int index = 0; index < 32; index++) begin
+            lookup(index % 4, line_of(index % 4, index / 4, 24'h401));
+        end
+        wait_cycles(6);
+        apply_reset(1);
+        wait_ready(40);
+        if (first_ready_cycle < reset_f + 4) begin
+            fail($sformatf("ready rose in cycle %0d, before edge f + 4 (%0d)", first_ready_cycle, reset_f + 4));
+        end
+        wait_drain(3000);
+    endtask
+
+    // -----------------------------------------------------------------------
+    // dr1: back-to-back misses to one line
+    // -----------------------------------------------------------------------
+
+    task automatic test_dr1();
+        for (int round = 0; round < 36; round++) begin
+            int ports;
+            int stagger;
+            int bank;
+            int start;
+            logic [31:0] line;
+            ports = 2 + round % 3;
+            stagger = (round / 3) % 4;
+            bank = round % 4;
+            if (round % 2 == 0) begin
+                set_l2(1, 2, 0, 1'b0, 100);
+            end else begin
+                set_l2(8, 6, 3, 1'b1, 100);
+            end
+            line = line_of(bank, round, 24'h700 + round);
+            start = cycle + 2;
+            for (int member = 0; member < ports; member++) begin
+                lookup((member + round) % 4, line, 0, start + member * stagger);
+            end
+            wait_drain(1000);
+            wait_quiet(8, 1000);
+            expect_l2_count(line, 1, $sformatf("DR-1 round %0d, %0d ports %0d cycles apart", round, ports, stagger));
+            lookup_wait(round % 4, line, HIT_LATENCY);
+
+            // the line holds one way: three more lines fit beside it
+            if (round % 4 == 3) begin
+                for (int way = 1; way < 4; way++) begin
+                    lookup_wait(way, line_of(bank, round, 24'h780 + way));
+                end
+                wait_quiet(8, 1000);
+                lookup_wait(0, line, HIT_LATENCY);
+                for (int way = 1; way < 4; way++) begin
+                    lookup_wait(way, line_of(bank, round, 24'h780 + way), HIT_LATENCY);
+                    expect_l2_count(line_of(bank, round, 24'h780 + way), 1, "DR-1 set neighbour");
+                end
+                expect_l2_count(line, 1, "DR-1 line after its set filled");
+            end
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // dr2: a stream of misses into one bank
+    // -----------------------------------------------------------------------
+
+    task automatic test_dr2();
+        int issued [4];
+        logic [31:0] recent [$];
+        set_l2(20, 30, 4, 1'b1, 80);
+        issued = '{default: 0};
+        while (issued[0] < 48 || issued[1] < 48 || issued[2] < 48 || issued[3] < 48) begin
+            for (int port = 0; port < 4; port++) begin
+                if (issued[port] < 48 && port_queue[port].size() < 2) begin
+                    logic [31:0] line;
+                    if (recent.size() > 4 && random_below(8) == 0) begin
+                        line = recent[random_below(recent.size())];
+                    end else begin
+                        line = line_of(0, random_below(64), 24'h800 + issued[port] * 4 + port);
+                        recent.push_back(line);
+                    end
+                    lookup(port, line);
+                    issued[port]++;
+                end
+            end
+            wait_cycles(1);
+        end
+        wait_drain(25000);
+        if (l2_bank_peak[0] != FILL_LINES) begin
+            fail($sformatf("bank 0 had at most %0d fills outstanding, expected %0d", l2_bank_peak[0], FILL_LINES));
+        end
+
+        // the same stream into a single set of bank 3
+        set_l2(4, 12, 2, 1'b1, 100);
+        for (int index = 0; index < 96; index++) begin
+            lookup(index % 4, line_of(3, 9, 24'h900 + random_below(6)));
+        end
+        wait_drain(12000);
+    endtask
+
+    // -----------------------------------------------------------------------
+    // dr3_dr5: replays of lines that the array cannot hold
+    // -----------------------------------------------------------------------
+
+    task automatic test_dr3_dr5();
+        // three pinned ways leave one way for two misses
+        set_l2(6, 4, 1, 1'b0, 100);
+        for (int way = 0; way < 3; way++) begin
+            prefetch_line(line_of(0, 5, 24'hA00 + way));
+        end
+        wait_quiet(60, 2000);
+        for (int way = 0; way < 3; way++) begin
+            expect_l2_count(line_of(0, 5, 24'hA00 + way), 1, "DR-3 pinned way");
+        end
+        for (int round = 0; round < 8; round++) begin
+            logic [31:0] first_line;
+            logic [31:0] second_line;
+            int start;
+            first_line = line_of(0, 5, 24'hA10 + 2 * round);
+            second_line = line_of(0, 5, 24'hA11 + 2 * round);
+            set_l2(24, 0, round % 3, 1'b0, 100);
+            start = cycle + 2;
+            lookup(0, first_line, 0, start);
+            lookup(1, second_line, 0, start + 1 + round % 2);
+            lookup(2, first_line, 0, start + 2);
+            lookup(3, first_line, 0, start + 3 + round);
+            lookup(1, second_line, 0, start + 20 + round);
+            lookup(2, first_line, 0, start + 26 + round);
+            lookup(0, first_line, 0, start + 30 + round);
+            lookup(3, second_line, 0, start + 32);
+            wait_drain(2000);
+        end
+        for (int way = 0; way < 3; way++) begin
+            lookup_wait(way, line_of(0, 5, 24'hA00 + way), HIT_LATENCY);
+        end
+
+        // every fill line is free again: all of them go out at once
+        set_l2(80, 0, 0, 1'b0, 100);
+        for (int line_index = 0; line_index < FILL_LINES; line_index++) begin
+            lookup(line_index, line_of(0, 20 + line_index, 24'hA40));
+        end
+        wait_cycles(40);
+        if (l2_bank_busy[0] != FILL_LINES) begin
+            fail($sformatf("DR-3: %0d of %0d fill lines of bank 0 in use after the replays", l2_bank_busy[0], FILL_LINES));
+        end
+        wait_drain(2000);
+
+        // four pinned ways: demand misses are served from the fill buffer
+        set_l2(6, 4, 1, 1'b0, 100);
+        for (int way = 0; way < 4; way++) begin
+            prefetch_line(line_of(0, 9, 24'hB00 + way));
+        end
+        wait_quiet(60, 2000);
+        for (int offset = 0; offset < 24; offset++) begin
+            logic [31:0] line;
+            int start;
+            line = line_of(0, 9, 24'hB10 + offset);
+            set_l2(16, 0, offset % 2, 1'b0, 100);
+            start = cycle + 2;
+            lookup(0, line, 0, start);
+            if (offset % 3 == 0) begin
+                lookup(2, line, 0, start + 1);
+            end
+            lookup(1, line, 0, start + 14 + offset);
+            wait_drain(2000);
+        end
+        for (int way = 0; way < 4; way++) begin
+            lookup_wait(way, line_of(0, 9, 24'hB00 + way), HIT_LATENCY);
+        end
+    endtask
+
+    // -----------------------------------------------------------------------
+    // dr4: replays must not wait behind a retry
+    // -----------------------------------------------------------------------
+
+    task automatic test_dr4();
+        int issued [4];
+        for (int round = 0; round < 6; round++) begin
+            int start;
+            set_l2(30 + round * 7, 0, round % 3, 1'b0, 100);
+            start = cycle + 2;
+            for (int line_index = 0; line_index < FILL_LINES; line_index++) begin
+                lookup(line_index % 2, line_of(0, 2 * line_index, 24'hC00 + round), 0, start + line_index);
+            end
+            lookup(1 + round % 3, line_of(0, 30, 24'hC00 + round), 0, start + FILL_LINES + 1);
+            if (round >= 3) begin
+                lookup(2, line_of(0, 31, 24'hC00 + round), 0, start + FILL_LINES + 2);
+            end
+            lookup(round % 4, line_of(0, 0, 24'hC00 + round), 0, start + FILL_LINES + 3);
+            lookup(3, line_of(0, 0, 24'hC00 + round), 0, start + FILL_LINES + 4 + round);
+            wait_drain(3000);
+        end
+
+        // an all-pinned set read without pause while other misses wait
+        set_l2(6, 4, 1, 1'b0, 100);
+        for (int way = 0; way < 4; way++) begin
+            prefetch_line(line_of(1, 7, 24'hC80 + way));
+        end
+        wait_quiet(60, 2000);
+        set_l2(20, 20, 3, 1'b1, 100);
+        issued = '{default: 0};
+        while (issued[0] < 120 || issued[2] < 40) begin
+            for (int port = 0; port < 4; port++) begin
+                if (port_queue[port].size() < 2) begin
+                    if (port < 2 && issued[0] < 120) begin
+                        lookup(port, line_of(1, 7, 24'hC90 + issued[0] / 24));
+                        issued[0]++;
+                    end else if (port >= 2 && issued[2] < 40) begin
+                        lookup(port, line_of(1, 8 + issued[2], 24'hCA0));
+                        issued[2]++;
+                    end
+                end
+            end
+            wait_cycles(1);
+        end
+        wait_drain(25000);
+    endtask
+
+    // -----------------------------------------------------------------------
+    // dr6: prefetches of finished tiles
+    // -----------------------------------------------------------------------
+
+    bit hammer_on;
+
+    task automatic hammer_bank(int bank);
+        while (hammer_on) begin
+            for (int port = 0; port < 4; port++) begin
+                if (port_queue[port].size() < 3) begin
+                    lookup(port, line_of(bank, 40 + random_below(8), 24'hD01));
+                end
+            end
+            wait_cycles(1);
+        end
+    endtask
+
+    task automatic test_dr6();
+        logic [31:0] lines [$];
+        logic [31:0] late_line;
+        set_l2(6, 6, 1, 1'b1, 100);
+        for (int set_index = 40; set_index < 48; set_index++) begin
+            lines.push_back(line_of(2, set_index, 24'hD01));
+        end
+        warm(lines);
+
+        // bank 2 starved by demand while tile 0 finishes
+        hammer_on = 1'b1;
+        fork
+            hammer_bank(2);
+        join_none
+        wait_cycles(30);
+        for (int set_index = 0; set_index < 24; set_index++) begin
+            prefetch_line(line_of(2, set_index, 24'hD10));
+        end
+        for (int set_index = 0; set_index < 4; set_index++) begin
+            prefetch_line(line_of(0, 12, 24'hD20 + set_index));
+        end
+        wait_cycles(200);
+        pulse_tile_done(1);
+        wait_cycles(60);
+        hammer_on = 1'b0;
+        wait_drain(2000);
+        wait_quiet(100, 3000);
+        for (int set_index = 0; set_index < 24; set_index++) begin
+            expect_l2_count(line_of(2, set_index, 24'hD10), 0, "DR-6 prefetch of a finished tile");
+        end
+
+        // tile 0 pins are gone: four demand lines displace them
+        for (int way = 0; way < 4; way++) begin
+            expect_l2_count(line_of(0, 12, 24'hD20 + way), 1, "DR-6 prefetch to an unstarved bank");
+        end
+        for (int way = 0; way < 4; way++) begin
+            lookup_wait(way, line_of(0, 12, 24'hD30 + way));
+        end
+        wait_quiet(10, 1000);
+        for (int way = 0; way < 4; way++) begin
+            lookup_wait(way, line_of(0, 12, 24'hD30 + way), HIT_LATENCY);
+            expect_l2_count(line_of(0, 12, 24'hD30 + way), 1, "DR-6 demand line after the release");
+        end
+
+        // a prefetch fill whose tile finishes while it is out is written unpinned
+        plist_queue.push_back(marker_word());
+        set_l2(150, 0, 0, 1'b0, 100);
+        late_line = line_of(3, 20, 24'hD40);
+        prefetch_line(late_line);
+        while (!l2_count.exists(late_line)) begin
+            wait_cycles(1);
+        end
+        pulse_tile_done(1);
+        wait_quiet(40, 2000);
+        set_l2(6, 6, 1, 1'b1, 100);
+        plist_queue.push_back(marker_word());
+        for (int way = 0; way < 3; way++) begin
+            prefetch_line(line_of(3, 20, 24'hD41 + way));
+        end
+        wait_quiet(60, 2000);
+        for (int way = 0; way < 3; way++) begin
+            expect_l2_count(line_of(3, 20, 24'hD41 + way), 1, "DR-6 pin of tile 2");
+        end
+        lookup_wait(1, line_of(3, 20, 24'hD50));
+        wait_quiet(10, 1000);
+        lookup_wait(2, line_of(3, 20, 24'hD50), HIT_LATENCY);
+        expect_l2_count(line_of(3, 20, 24'hD50), 1, "DR-6 demand line beside three pinned ways");
+    endtask
+
+    // -----------------------------------------------------------------------
+    // review: further collision cases
+    // -----------------------------------------------------------------------
+
+    task automatic test_review();
+        logic [31:0] lines [$];
+        logic [31:0] line;
+        int start;
+
+        // invalidate while a prefetch fill is in flight
+        set_l2(80, 0, 0, 1'b0, 100);
+        line = line_of(1, 3, 24'hE00);
+        prefetch_line(line);
+        while (!l2_count.exists(line)) begin
+            wait_cycles(1);
+        end
+        lookup(2, line);
+        wait_cycles(4);
+        generation++;
+        plist_queue.push_back(config_word(1, 0));
+        wait_plist(200);
+        lookup(1, line);
+        lookup(3, line, 0, cycle + 40);
+        wait_drain(2000);
+        wait_quiet(20, 2000);
+        expect_l2_count(line, 2, "invalidate during a prefetch fill");
+
+        // fifty absent lines of one bank queued behind a slow L2
+        set_l2(100, 0, 0, 1'b0, 100);
+        for (int set_index = 0; set_index < 50; set_index++) begin
+            prefetch_line(line_of(2, set_index, 24'hE10));
+        end
+        wait_quiet(250, 12000);
+        for (int set_index = 0; set_index < 50; set_index++) begin
+            expect_l2_count(line_of(2, set_index, 24'hE10), 1, "prefetch behind a slow L2");
+        end
+
+        // two returns for one port when one lookup waits for its bank
+        set_l2(4, 4, 1, 1'b1, 100);
+        for (int index = 0; index < 8; index++) begin
+            lines.push_back(line_of(0, 50 + index, 24'hE20));
+            lines.push_back(line_of(1, 50 + index, 24'hE20));
+        end
+        warm(lines);
+        for (int round = 0; round < 24; round++) begin
+            start = cycle + 2;
+            lookup(0, line_of(0, 50 + round % 8, 24'hE20), 0, start);
+            lookup(1, line_of(0, 51 + round % 7, 24'hE20), 0, start);
+            lookup(0, line_of(1, 50 + round % 8, 24'hE20), 0, start + 1);
+            if (round % 2 == 1) begin
+                lookup(2, line_of(0, 52, 24'hE20), 0, start);
+                lookup(3, line_of(1, 53, 24'hE20), 0, start + 1);
+            end
+            if (round % 3 == 2) begin
+                lookup(1, line_of(1, 54, 24'hE20), 0, start + 1);
+                lookup(0, line_of(0, 55, 24'hE20), 0, start + 2);
+            end
+            wait_drain(500);
+            wait_cycles(round % 4);
+        end
+
+        // park queue full of retries and every port waiting on the bank
+        set_l2(200, 0, 0, 1'b0, 100);
+        start = cycle + 2;
+        for (int index = 0; index < FILL_LINES; index++) begin
+            lookup(index % 4, line_of(0, index, 24'hE40), 0, start + index);
+        end
+        for (int index = 0; index < PARK_DEPTH - FILL_LINES; index++) begin
+            lookup(index % 4, line_of(0, 10 + index, 24'hE40), 0, start + FILL_LINES + index);
+        end
+        for (int port = 0; port < 4; port++) begin
+            lookup(port, line_of(0, 40 + port, 24'hE40), 0, start + PARK_DEPTH + 4);
+        end
+        wait_drain(8000);
+    endtask
+
+    // -----------------------------------------------------------------------
+    // Test sequence
+    // -----------------------------------------------------------------------
+
+    initial begin
+        random_state = 32'h1357_9BDF;
+        cycle = 0;
+        error_count = 0;
+        stopping = 1'b0;
+        max_cycles = 60000;
+        gpu_rst_n = 1'b0;
+        req_valid = 4'b0;
+        for (int port = 0; port < 4; port++) begin
+            req_data[port] = '0;
+            next_id[port] = 0;
+            for (int id = 0; id < 256; id++) begin
+                id_busy[port][id] = 1'b0;
+                pending_valid[port][id] = 1'b0;
+                returned_latency[port][id] = 0;
+            end
+        end
+        outstanding = 0;
+        returns_total = 0;
+        max_hit_latency = 0;
+        max_latency = 0;
+        window_start = 0;
+        window_end = 0;
+        window_returns = 0;
+        generation = 0;
+        generation_floor = 0;
+        for (int tag = 0; tag < 16; tag++) begin
+            l2_busy[tag] = 1'b0;
+            l2_owed[tag][0] = 1'b0;
+            l2_owed[tag][1] = 1'b0;
+        end
+        l2_tags_busy = 0;
+        l2_bank_busy = '{default: 0};
+        l2_bank_peak = '{default: 0};
+        set_l2(4, 8, 2, 1'b1, 100);
+        l2_ready_hold = 1'b0;
+        l2_idle_hold_until = 0;
+        l2_idle_needed = 1'b1;
+        l2_requests_total = 0;
+        last_l2_cycle = 0;
+        l2_req_ready = 1'b0;
+        l2_fill_valid = 1'b0;
+        l2_fill_tag = '0;
+        l2_fill_beat = 1'b0;
+        l2_fill_data = '0;
+        l2_idle = 1'b1;
+        plist_valid = 1'b0;
+        plist_data = '0;
+        last_plist_cycle = 0;
+        invalidate_state = 0;
+        invalidate_cycle = 0;
+        tile_done = 1'b0;
+        tile_done_owed = 0;
+        scan_en = 1'b0;
+        scan_in = '0;
+        hammer_on = 1'b0;
+
+        // reset from time zero: edge 1 samples it low
+        reset_active = 1'b1;
+        reset_owed = 8;
+        reset_e = 1;
+        reset_f = 1 << 30;
+        first_reset_e = 1;
+        first_ready_cycle = 0;
+        accepted_first_ready = 0;
+
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        $display("test %s, FILL_LINES %0d, period %0.3f ns", test_name, FILL_LINES, period_ns);
+        wait_cycles(10);
+        wait_ready(40);
+
+        case (test_name)
+            "workload":  test_workload();
+            "conflicts": test_conflicts();
+            "misses":    test_misses();
+            "prefetch":  begin
+                set_l2(8, 16, 2, 1'b1, 100);
+                run_script("tests/cases/prefetch_script.hex", "tests/cases/prefetch_expect.hex");
+            end
+            "config":    begin
+                set_l2(6, 20, 3, 1'b1, 100);
+                run_script("tests/cases/config_script.hex", "tests/cases/config_expect.hex");
+            end
+            "reset":     test_reset();
+            "dr1":       test_dr1();
+            "dr2":       test_dr2();
+            "dr3_dr5":   test_dr3_dr5();
+            "dr4":       test_dr4();
+            "dr6":       test_dr6();
+            "review":    test_review();
+            default:     fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        // everything accepted has returned and L2 owes nothing
+        wait_drain(25000);
+        wait_quiet(8, 3000);
+        if (invalidate_state != 0) begin
+            fail("an invalidate did not complete");
+        end
+        $display("test %s: %0d returns, %0d L2 requests, longest latency %0d cycles, %0d cycles in all",
+                 test_name, returns_total, l2_requests_total, max_latency, cycle);
+        if (error_count == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL");
+        end
+        $finish;
+    end
+
+endmodule
