@@ -35,8 +35,16 @@
     "rtl/tcu_prefetch.v",
     "rtl/tcu_top.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [{"port": "gpu_clk", "period_ns": 0.938, "target_ns": 0.938}],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "gpu_clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    }
+  ],
   "reset": {
     "port": "gpu_rst_n",
     "active": "low",
@@ -44,8 +52,12 @@
   },
   "bench": {
     "top": "tcu_tb",
-    "files": ["tb/tcu_tb.sv"],
-    "inc": ["rtl"],
+    "files": [
+      "tb/tcu_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
     "data": [
       "tests/cases/prefetch_script.hex",
       "tests/cases/prefetch_expect.hex",
@@ -73,12 +85,16 @@
     "fakeram_256x128",
     "fakeram7_64x28",
     "fakeram7_64x256",
-    "fakeram7_256x34"
+    "fakeram7_256x34",
+    "tcu_bank",
+    "tcu_prefetch"
   ],
   "platform": "asap7",
   "flow": {
     "config": "flow/tcu_top/config.mk",
-    "sdc": ["constraints/tcu_top_func.sdc"]
+    "sdc": [
+      "constraints/tcu_top_func.sdc"
+    ]
   },
   "goal": null,
   "lineage": {

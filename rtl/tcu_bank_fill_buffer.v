@@ -300,8 +300,8 @@ module tcu_bank_fill_buffer #(
     // Miss offer and status outputs
     // -----------------------------------------------------------------------
 
-    // The offer holds until its ack, which arrives one cycle after the top
-    // took it, so the offer never changes under the top's feet.
+    // Hold the offer until its ack, which arrives one cycle after the top
+    // took it, so that the top never takes an offer that has just changed.
     always @(posedge clk) begin
         if (reset) begin
             miss_valid <= 1'b0;

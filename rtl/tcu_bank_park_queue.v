@@ -199,8 +199,8 @@ module tcu_bank_park_queue #(
     assign read_line_addr = line_addr_all[30*read_entry +: 30];
     assign offer_port = port_all[2*offer_entry +: 2];
 
-    // The offer holds until its ack, which arrives one cycle after the top
-    // took it, so the offer never changes under the top's feet.
+    // Hold the offer until its ack, which arrives one cycle after the top
+    // took it, so that the top never takes an offer that has just changed.
     always @(posedge clk) begin
         if (reset) begin
             replay_valid <= 1'b0;

@@ -1,0 +1,50 @@
+# ---------------------------------------------------------------------------
+# checks.mk : continuous integration and early sign-off targets
+# ---------------------------------------------------------------------------
+
+SIGNOFF        ?= signoff
+SIGNOFF_LEVELS := tcu_bank tcu_prefetch tcu_top
+
+# Mutants join the landing checks with CI_MUTANTS=1.
+CI_MUTANTS ?= 0
+comma      := ,
+CI_CHECKS  := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+
+# ---------------------------------------------------------------------------
+# Landing checks
+# ---------------------------------------------------------------------------
+
+CI_SIGNOFF := $(addprefix ci-signoff-,$(SIGNOFF_LEVELS))
+
+.PHONY: ci ci-lock $(CI_SIGNOFF)
+
+ci: ci-lock $(CI_SIGNOFF) ci-place early
+
+ci-lock:
+	$(SIGNOFF) lock
+
+$(CI_SIGNOFF): ci-signoff-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS)
+
+# ---------------------------------------------------------------------------
+# Early sign-off
+# ---------------------------------------------------------------------------
+
+# The bank is judged on the database that ci-place leaves, the other levels
+# on their synthesized netlists.
+EARLY_INPUT_tcu_bank     := $(call flow_results,tcu_bank)/5_1_global.odb
+EARLY_INPUT_tcu_prefetch := $(call flow_results,tcu_prefetch)/1_2_yosys.v
+EARLY_INPUT_tcu_top      := $(call flow_results,tcu_top)/1_2_yosys.v
+
+CI_EARLY := $(addprefix ci-early-,$(SIGNOFF_LEVELS))
+
+.PHONY: early $(CI_EARLY)
+
+early: $(CI_EARLY)
+
+ci-early-tcu_bank: $(EARLY_INPUT_tcu_bank)
+ci-early-tcu_prefetch: $(call flow_results,tcu_prefetch)/1_synth.odb
+ci-early-tcu_top: $(EARLY_INPUT_tcu_top)
+
+$(CI_EARLY): ci-early-%:
+	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_INPUT_$*)
