@@ -186,8 +186,10 @@ RELEASE  write done or skipped and no queue entry refers to it; no longer
          matched, waits until no operation in B1 or B2 is served from it
 ======== =====================================================================
 
-A line leaves RELEASE for FREE at the edge after the last operation served
-from it has left B2. A beat is written into a PENDING line whose miss was
+A line leaves RELEASE for FREE at the end of the first cycle in which no
+operation in B2 is served from it, since a line in RELEASE is never matched
+in B1. L2 beats pass one bank fill register, so a beat is written into its
+line one cycle after it reaches the bank. A beat is written into a PENDING line whose miss was
 accepted by the top, and is discarded in every other case (a stale beat after
 a reset, a beat for a free line). A second copy of a beat overwrites the
 first.
@@ -217,9 +219,12 @@ looks the line up in the array.
 
 An entry is WAIT (parked on a PENDING line), READY (its line is READY),
 RETRY (parked with no line), WOKEN (a retry after a line became FREE), or
-OUT (offered or granted as a replay). When a line becomes READY, every WAIT
-entry on it becomes READY. When a line becomes FREE, every RETRY entry becomes
-WOKEN.
+OUT (loaded into the offer register, offered or granted as a replay). The
+transitions follow the line's state rather than its change: a WAIT entry
+becomes READY in any cycle in which its line is READY, and a RETRY entry
+becomes WOKEN in any cycle in which some line is FREE. An entry that parks
+in the cycle its line changes is therefore never missed. A replay takes its
+port, ID, word indices and line address from its entry.
 
 The bank holds one replay offer (``replay_valid``, port and entry). It picks
 the lowest READY entry, else the lowest WOKEN entry, so a retry never holds
@@ -258,6 +263,11 @@ A prefetch carries a 3-bit tile number. Tile *T* is done when
 #. Miss with a FREE line: allocates it (PENDING) with a pin request for *T*.
 #. Miss with no FREE line: answered with a retry.
 
+A prefetch that matches a READY line whose write is already done is
+treated as a tag lookup (rule 3, or dropped when the line has left the array
+again), and never allocates. A prefetch hit and a fill-buffer serve leave the
+pseudo-LRU state as it is, and a prefetch hit overwrites the way's pin slot.
+
 Every prefetch answers with ``pf_done`` in the cycle after its B1, with
 ``pf_retry`` in the last case. The top grants a prefetch only while the bank
 reports a FREE line (``fill_free``), so a retry arises only when a demand
@@ -273,6 +283,15 @@ as a release of the old tile's slot, which clears every pin tag with that
 slot in one cycle. A release and a pin set of the same slot in the same cycle
 leave the pin clear, since the tile is then done. An invalidate clears every
 valid bit and every pin tag in one cycle.
+
+The 3-bit tile check alone cannot tell a tile that finished four or more
+tiles ago from a future one, so nothing that waits may rely on it. A release
+of slot *s* therefore also clears the pin request of every fill-buffer line
+whose request names slot *s*, and the top drops a prefetch that waits in its
+prefetch slot when that prefetch's slot is released, answering ``pf_done``
+without ``pf_retry``. A pin request and a waiting prefetch thus end with
+their tile, however many tiles finish while they wait. The check in B1 stays
+exact, because a prefetch spends only three cycles between its grant and B1.
 
 4. Top level
 ============
@@ -318,7 +337,9 @@ that bank's offer in the cycle after taking it.
 The top holds one prefetch slot per bank at the bank's end. The prefetch
 partition issues into an empty slot with a one-cycle pulse and issues nothing
 more for that bank until ``pf_done`` comes back, so the slot is never
-overwritten. ``pf_done`` and ``pf_retry`` are passed back through one register.
+overwritten. ``pf_done`` and ``pf_retry`` are passed back through one register. A
+prefetch that waits in its slot when its tile's pin slot is released is
+dropped and answered with ``pf_done`` (section 3.8).
 
 4.6 Configuration and invalidate
 --------------------------------
@@ -481,9 +502,14 @@ oldest_tile         in  3     oldest unfinished tile
 invalidate          in  1     clear valid bits and pin tags
 =================== === ===== ==================================================
 
-Every output is a register. ``replay_valid`` and ``miss_valid`` are offers:
-after the top takes one, its ack arrives in the next cycle, and the offer
-register changes at the edge that ends that cycle. ``fill_write_req`` falls at
+Every output is a register. ``replay_valid`` and ``miss_valid`` are offers,
+held unchanged until they are acknowledged: after the top takes one, its ack
+arrives in the next cycle, and the offer register changes at the edge that
+ends that cycle. The offers, ``fill_write_req`` and ``fill_free`` are low
+from edge *e*\ +3 of a reset, following the bank's retimed reset. In B1 of a
+fill write all four tag macros are enabled and only the victim's is written,
+and the data macros are enabled for every demand, replay and fill write, so
+that the late compare result drives no enable pin. ``fill_write_req`` falls at
 the end of the fill write's B0 cycle unless another line is waiting.
 
 6.2 tcu_prefetch

@@ -18,7 +18,7 @@ CI_SIGNOFF := $(addprefix ci-signoff-,$(SIGNOFF_LEVELS))
 
 .PHONY: ci ci-lock $(CI_SIGNOFF)
 
-ci: ci-lock $(CI_SIGNOFF) ci-place early
+ci: ci-lock $(CI_SIGNOFF) bench-sizes ci-place early
 
 ci-lock:
 	$(SIGNOFF) lock

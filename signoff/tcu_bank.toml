@@ -2,7 +2,7 @@
 # tcu_bank.toml : sign-off configuration of the bank level
 # ---------------------------------------------------------------------------
 
-include = ["signoff/tcu_bank.limits.toml", "signoff/tcu_bench.toml"]
+include = "signoff/tcu_bank.limits.toml"
 design  = "designs/tcu_bank.json"
 
 # ---------------------------------------------------------------------------

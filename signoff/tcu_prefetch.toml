@@ -2,7 +2,7 @@
 # tcu_prefetch.toml : sign-off configuration of the prefetch level
 # ---------------------------------------------------------------------------
 
-include = ["signoff/tcu_prefetch.limits.toml", "signoff/tcu_bench.toml"]
+include = "signoff/tcu_prefetch.limits.toml"
 design  = "designs/tcu_prefetch.json"
 
 # ---------------------------------------------------------------------------

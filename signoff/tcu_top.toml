@@ -2,7 +2,7 @@
 # tcu_top.toml : sign-off configuration of the top level
 # ---------------------------------------------------------------------------
 
-include = ["signoff/tcu_top.limits.toml", "signoff/tcu_bench.toml"]
+include = "signoff/tcu_top.limits.toml"
 design  = "design.json"
 
 # ---------------------------------------------------------------------------

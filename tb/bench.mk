@@ -18,3 +18,35 @@ bench:
 check-model:
 	$(PYTHON) model/tcu_ref.py write $(BUILD)/bench/cases
 	$(PYTHON) model/tcu_ref.py check
+
+# ---------------------------------------------------------------------------
+# Fill-buffer size variants
+# ---------------------------------------------------------------------------
+
+# The sign-off bench builds the RTL at its default size. The park-queue and
+# credit cases also run at one and three fill lines, built here by Verilator
+# with the project's own SRAM and clock-gate models.
+VERILATOR   ?= verilator
+RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIZE_TESTS_1 := dr2 dr4
+SIZE_TESTS_3 := dr2
+
+.PHONY: bench-sizes bench-size-1 bench-size-3
+
+bench-sizes: bench-size-1 bench-size-3
+
+bench-size-1 bench-size-3: bench-size-%: $(RTL_FILES) tb/tcu_tb.sv tb/models/tcu_cell_models.v
+	rm -rf $(BUILD)/bench/size$*
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-ZERODLY --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	    -DTCU_FILL_LINES=$* -Irtl --Mdir $(BUILD)/bench/size$* -o bench \
+	    --top-module tcu_tb -j $(THREADS) -O1 \
+	    tb/models/tcu_cell_models.v rtl/models/*.v $(RTL_FILES) tb/tcu_tb.sv \
+	    > $(BUILD)/bench/size$*.log 2>&1
+	@status=0; \
+	for test in $(SIZE_TESTS_$*); do \
+	    result=$$($(BUILD)/bench/size$*/bench +test=$$test +period_ns=0.938 | grep -v '^- ' | tail -1); \
+	    echo "FILL_LINES $* test=$$test: $$result"; \
+	    [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status

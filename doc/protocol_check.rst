@@ -1,0 +1,312 @@
+.. ---------------------------------------------------------------------------
+.. protocol_check.rst : Murphi models of the bank protocol
+.. ---------------------------------------------------------------------------
+
+======================================
+Saalfeld-TCU bank protocol model check
+======================================
+
+1. Models
+=========
+
+The bank's miss, fill, replay and pin protocol is checked with two explicit
+state models in Murphi (checker: rumur). Both hold the bank's tables in full:
+the fill-buffer lines (state, address, miss sent, beat mask, beat data, write
+done, pin request), the park-queue entries (state, port, address, line) and
+the set (valid, tag, data, pin tag and pseudo-LRU per way). Addresses are a
+scalarset, and tile numbers are stored relative to the oldest unfinished tile,
+so a ``tile_done`` rotates every stored tile and pin slot down by one. Idle
+fields are undefined.
+
+``formal/tcu_bank_messages.m`` is the message model. Every message between
+the top's arbiter, the bank, the replay slots, L2 and the tile progress is
+one atomic rule, and the rules interleave freely, so no arbitration order is
+assumed. A demand or replay is decided in one step (the outcome of B1 in the
+texture cache datasheet, section 3.4). A message that the receiving state
+does not expect stops the check with an error, for example a
+``replay_ack`` without an offer, a beat for a line that is not waiting or a
+credit returned to a full count. The model also contains reset with a
+non-reset L2, ``l2_idle``, and the invalidate sequence with a memory that
+changes at the invalidate packet.
+
+``formal/tcu_bank_pipeline.m`` is the cycle model. One rule is the clock
+edge and advances the grant register, B0, B1, B2 and B3 together with every
+bank and top register: the replay offer and ``replay_ack``, the miss offer
+and ``miss_ack``, the ``l2_req`` register, the fill register,
+``fill_write_req``, ``fill_free``, ``credit_return``, ``pf_done``, the release
+broadcast, the park credits and the two-cycle fill-write history. Only the
+stalls and bypasses that the datasheet states are modelled: the bubble after
+a fill-write grant, the fill-write spacing, the credit rule with the credit
+returned in the same cycle, the one-cycle ``replay_ack`` and ``miss_ack``
+with the offer ignored in the ack cycle, and RELEASE waiting for B1 and B2.
+The environment acts between clock edges: a port loads its station, L2
+places any owed beat in the fill register (one per cycle, any order, any
+delay), a ``tile_done`` pulse is raised, or the prefetch partition queues a
+prefetch.
+
+The sizes are the smallest at which requests collide, and the cycle model is
+cut further to stay within the time limit (section 6). They are listed
+below.
+
+===================== ================ ================
+Size                  Message model    Cycle model
+===================== ================ ================
+``FILL_LINES``        1                1
+Park depth            2                2
+Ports                 2                2
+Requests per port     2                1
+Line addresses        3, one set       3, one set
+Ways                  2                2
+Prefetch              1 outstanding    1 outstanding
+Tiles prefetched      oldest and next  oldest only
+===================== ================ ================
+
+The park depth of 2 is below ``4 x FILL_LINES``. The credit rule is kept,
+and in the message model four requests can be accepted against two credits,
+so the credits run out.
+
+2. Checks
+=========
+
+Both models check the invariants and errors in the table below.
+
+================= ==============================================================
+Property          Check
+================= ==============================================================
+Ownership         at most one PENDING or READY line per address; a valid tag
+                  in at most one way; no unwritten line also in the array
+Data              every return carries its own line's data, taken from the
+                  way or from the fill-buffer line it is served from (a replay
+                  of an evicted line needs two lines, see section 6); a
+                  fill-buffer read in B2 finds its line still held; a beat of
+                  a miss sent before reset never lands in a line (message
+                  model); after an invalidate every request accepted later
+                  gets new data (message model)
+Order             a WAIT entry points at a PENDING line and a READY or linked
+                  OUT entry at a READY line of its own address; the replay
+                  offer takes READY entries ahead of WOKEN ones
+Credits           credits, credits in flight, demands in the grant register,
+                  B0 and B1, and park entries in use add up to the park depth
+Requests          every accepted request is held exactly once (station,
+                  pipeline, park entry, B2 or B3) until it returns
+Pins              a pinned way's tile is not done and its slot is the tile
+                  modulo 4; in the cycle model a pin set in the cycle of its
+                  release may stand until the end of that cycle
+Deadlock          see below
+================= ==============================================================
+
+Deadlock is checked differently in the two models. In the message model
+every rule other than the environment's makes progress, so an invariant
+requires that some such rule is enabled whenever a request is outstanding.
+In the cycle model the environment may stop sending work at any point, and
+the checker's deadlock detection then reports a state in which no clock edge
+changes anything while a request is outstanding. A livelock, in which the
+state keeps changing without a return, is not detected by either model.
+With no new work no such cycle exists in the message model, because a line
+can only be allocated again by a request that is then served.
+
+Each check was seen to fail on a seeded fault (``make model-faults``). The
+seeded faults and the first error each one gave are listed below.
+
+======== ===== =============================================== ====================================================
+Model    Fault Change                                          First error
+======== ===== =============================================== ====================================================
+messages 1     misses sent after reset without ``l2_idle``     stale fill lands in a line allocated after reset
+messages 2     no park credits                                 park queue overflow
+messages 3     replay offers in entry order                    an outstanding request always has a step to wait for
+messages 4     release without waiting for parked entries      parked entries refer to their own line
+pipeline 1     replay offers in entry order                    deadlock
+pipeline 2     prefetch B1 without the tile-done check         no pin on a done tile
+pipeline 3     lines in RELEASE still matched                  fill-buffer read of a line that is no longer held
+======== ===== =============================================== ====================================================
+
+Three other faults were tried and are not caught, because the remaining
+rules already prevent them. A replay of a READY entry that is looked up by
+compare instead of by its line number gets the same line, because a line
+stays READY while an entry refers to it (message model, ``FILL_LINES = 1``
+only). A prefetch that reaches B1 for a done tile cannot occur in the message
+model once the fix of section 4.4 drops it at the release. A line that goes
+from RELEASE to FREE without waiting for B2 is still read correctly, because
+the B2 read of an operation served in B1 falls in the first RELEASE cycle
+and the line is cleared only at the end of it. With the release timing of
+section 5 the wait for B2 is therefore a margin of one cycle.
+
+3. Results
+==========
+
+``make model`` builds both checkers with ``-O2 -mcx16``, runs each with two
+threads and a limit of 300 s, and passes only on the checker's own
+no-error line. The results on the committed models are listed below. The
+times were taken on a shared machine and vary with its load, and the
+message model uses two thirds of the limit.
+
+======== ============== ======== =========
+Model    States         Time     Result
+======== ============== ======== =========
+messages 6,769,850      204 s    no error
+pipeline 4,144,194      60 s     no error
+======== ============== ======== =========
+
+The committed models contain the fixes of section 4. ``make model-findings``
+runs each model with the rule as first specified and passes when every one
+of those variants stops with its counterexample. The variants and their
+errors are listed below.
+
+======== =========================== ====================================================
+Model    Setting                     First error
+======== =========================== ====================================================
+pipeline ``READY_FIX = 0``           parked entries refer to their own line
+pipeline ``FREE_FIX = 0``            deadlock
+messages ``PIN_FIX = 0``, 2 lines    prefetch pin request set on a line already written
+messages ``TILE_FIX = 0``            fill write pins a line to a tile that is done
+======== =========================== ====================================================
+
+4. Findings
+===========
+
+Four faults of the protocol as first specified were found. Each is given as
+a concrete case with the smallest fix, which the models contain. The
+datasheet now closes 4.1 and 4.2 with wake-ups that follow the line's state
+rather than its change, which wakes the late entry one cycle later than the
+models do, and states the rule of 4.3. The models were not rerun with the
+level form of the wake-ups. Section 4.4 is still open in the datasheet.
+
+4.1 A park in the cycle its line turns READY is never woken
+-----------------------------------------------------------
+
+Found by the cycle model (``READY_FIX = 0``: parked entry on a READY line).
+
+#. Cycle *n*: a demand for line X from port 0 is in B1. It misses with a
+   FREE line, allocates line 0 (PENDING) and parks in entry 0 (WAIT).
+#. The miss is sent, and L2 returns beat 0 of line 0.
+#. Cycle *m*: beat 1 of line 0 is in the bank's fill register, and a demand
+   for X from port 1 is in B1. On registered state line 0 is PENDING, so the
+   demand parks on it in entry 1 (WAIT).
+#. End of cycle *m*: line 0 becomes READY, and every WAIT entry on it becomes
+   READY. Entry 1 is only being written, so it is written as WAIT.
+#. Entry 1 is never offered. Line 0 is never released, every later miss of
+   the bank parks as a retry, and neither request nor any later miss returns.
+
+Fix: an operation that parks in B1 on a line whose last beat is written in
+the same cycle is entered as READY.
+
+4.2 A retry parked in the cycle a line turns FREE is never woken
+----------------------------------------------------------------
+
+Found by the cycle model (``FREE_FIX = 0``: deadlock).
+
+#. A prefetch of line A allocates line 0. Both beats arrive and the line is
+   READY with no parked entry.
+#. Cycle *n*: the fill write of line 0 is in B1 and writes A into the array.
+#. Cycle *n* + 1: line 0 enters RELEASE. Nothing in B1 or B2 is served from
+   it.
+#. Cycle *n* + 2: a demand for line B is in B1. It misses, finds no FREE
+   line (line 0 is in RELEASE) and parks as a retry in entry 0. At the end
+   of the same cycle line 0 becomes FREE, and every RETRY entry becomes
+   WOKEN, but entry 0 is only being written and stays RETRY.
+#. No other line is in use, so no line becomes FREE again. Unless new misses
+   arrive, the request never returns.
+
+Fix: an operation that parks as a retry in a cycle in which any line becomes
+FREE is entered as WOKEN.
+
+4.3 A prefetch that matches an already written line loses its pin
+-----------------------------------------------------------------
+
+Found by the message model at ``FILL_LINES = 2`` (``PIN_FIX = 0``: prefetch
+pin request set on a line that is already written).
+
+#. A demand for line B misses, allocates line 0 and parks. Both beats
+   arrive, so line 0 is READY and its entry is READY.
+#. The fill write of line 0 writes B into a way, unpinned. Line 0 stays READY
+   because its entry has not been replayed yet.
+#. A prefetch of B for tile *T* is granted (line 1 is FREE). Rule 2 of the
+   prefetch outcome (datasheet, section 3.7) matches line 0 and sets its pin
+   request. The write of line 0 is done, so the request is never applied,
+   and B can be evicted before *T* is done. The interface specification
+   (section 3.2) promises that a prefetched line stays until its tile is
+   done.
+
+Letting the prefetch fall through to the tag compare instead was also
+checked and fails: a pinned fill of line C evicts B while line 0 still holds
+it READY, the prefetch of B then misses and allocates line 1, and two lines
+own B.
+
+Fix: rule 2 sets the pin request only while the line's write is not done.
+Otherwise the prefetch pins the way that holds the line when the tag hits,
+and is dropped when it does not. It never allocates.
+
+4.4 Three-bit tile numbers outlive their tile
+---------------------------------------------
+
+Found by the message model (``TILE_FIX = 0``: fill write pins a line to a
+tile that is done).
+
+#. A prefetch of line A for tile 0 allocates line 0 with a pin request for
+   tile 0. Both beats arrive.
+#. Five ``tile_done`` pulses arrive before the fill write of line 0, which
+   is possible because tiles may be empty and L2 latency is not bounded.
+   ``oldest_tile`` is now 5.
+#. At the fill write (0 - 5) mod 8 = 3, so tile 0 counts as not done, and
+   the way is pinned to slot 0, which now names tile 4. That tile never
+   asked for A, and the pin stands until tile 4 is done.
+
+A prefetch that waits in the top's prefetch slot for ``fill_free`` while its
+tile finishes has the same fault in B1.
+
+Fix: the release broadcast also clears the pin request of every
+fill-buffer line in the released slot, and the top answers a prefetch
+waiting in its slot with ``pf_done`` when the release of its slot arrives.
+
+5. Decisions
+============
+
+The datasheet is silent on the points below. The models take the choice
+given, and the RTL must do the same or the models must be rerun.
+
+- The replay offer and the miss offer are held until their ack. A bank that
+  re-picked its offer every cycle could change it in the cycle the top takes
+  it, and the one-bit ack would then mark the wrong entry or line.
+- A replay slot takes an offer only when it is empty at the start of the
+  cycle, not in the cycle its replay is granted.
+- READY goes to RELEASE at the end of the cycle in which the line's write
+  is done (registered) and no entry refers to it, the entry cleared by the
+  current B1 included. RELEASE goes to FREE at the end of the first cycle in
+  which no operation in B1 or B2 is served from the line.
+- ``fill_write_req`` ignores the line whose fill write is entering B1.
+- A demand that hits in the array makes the way most recently used.
+- A credit returned and a demand granted in the same cycle cancel, so the
+  count never exceeds the park depth.
+- In the message model a miss is taken and acknowledged in one step, and a
+  replay's B1 comes after its ``replay_ack``. Both follow from the pipeline
+  timing (the ack arrives two cycles before the replay's B1, and the first
+  beat cannot reach the fill register before ``miss_ack``).
+- A release of slot *s* and a pin set in the same cycle can only meet for
+  the tile that is just done, because a prefetch in B1 was issued before the
+  release and so belongs to a tile no later than the old oldest tile plus 3.
+
+6. What the models leave out
+============================
+
+The message model leaves out all timing inside the pipeline: lookups are
+atomic, so the races of sections 4.1 and 4.2 cannot occur in it. It has no
+stations or skid buffers (a request accepted before an invalidate packet is
+a separate late grant), no fill-write bubble and no arbitration order. At
+``FILL_LINES = 1`` two lines never compete, so the eviction of a line whose
+entries are still parked (section 4.3) and the replay of an evicted line are
+reached only in the ``FILL_LINES = 2`` run of ``make model-findings``, which
+stops at its first error. A full run at ``FILL_LINES = 2`` was not completed
+within the five-minute limit and is not part of ``make model``.
+
+The cycle model was cut to stay within the limit. It leaves out reset,
+``l2_idle`` and the invalidate, which the message model covers. With one
+request per port and two park entries the credits never run out, so the
+credit deadlock and queue overflow are checked only by the message model.
+Prefetches are for the oldest unfinished tile only. The skid buffer, the
+return stations and the strip crossings are not modelled, and the fixed
+delays from ``l2_req`` to the fill register are folded into the L2 delay,
+so L2 may answer in the cycle after it takes the request.
+
+Neither model has more than one bank, four ways, more than one set, the
+prefetch partition's address generation or its repeat filter, and neither
+checks that a hit returns within the stated latency.
