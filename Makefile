@@ -14,6 +14,8 @@ all: test
 include tb/bench.mk
 include formal/model.mk
 include flow/flow.mk
+include flow/top.mk
+include signoff/checks.mk
 
 clean:
 	rm -rf $(BUILD)/*
