@@ -117,7 +117,9 @@ the last eight addresses passed in the same tile is not requested again.
 A line is prefetched only while its tile is at most ``tiles_ahead`` tiles
 ahead of the oldest unfinished tile. A prefetched line is pinned to its tile
 and is not evicted until that tile is done, unless every way of its set is
-pinned already, in which case the prefetch is dropped. A prefetch gives no
+pinned already, in which case the prefetch is dropped. A prefetch is also
+dropped when a demand fetched its line a moment earlier and the line has
+already left the cache again. A prefetch gives no
 return and its only visible effects are L2 requests and later hit latency.
 
 4. Registers

@@ -15,8 +15,9 @@ the fill-buffer lines (state, address, miss sent, beat mask, beat data, write
 done, pin request), the park-queue entries (state, port, address, line) and
 the set (valid, tag, data, pin tag and pseudo-LRU per way). Addresses are a
 scalarset, and tile numbers are stored relative to the oldest unfinished tile,
-so a ``tile_done`` rotates every stored tile and pin slot down by one. Idle
-fields are undefined.
+so a ``tile_done`` rotates every stored tile and pin slot down by one. The
+relative numbers wrap modulo 8 as the 3-bit fields do. Idle fields are
+undefined.
 
 ``formal/tcu_bank_messages.m`` is the message model. Every message between
 the top's arbiter, the bank, the replay slots, L2 and the tile progress is
@@ -29,23 +30,42 @@ credit returned to a full count. The model also contains reset with a
 non-reset L2, ``l2_idle``, and the invalidate sequence with a memory that
 changes at the invalidate packet.
 
+The queue entries of the message model follow their line's state through
+rules of their own. A WAIT entry may become READY at any point while its
+line is READY, and a RETRY entry may become WOKEN at any point while some
+line is FREE. The line cannot leave READY while an entry refers to it, but a
+FREE line can be allocated in the cycle in which it is seen, so an
+allocation wakes every RETRY entry in the same step. This bounds the retry
+wake-up as the hardware does, where the entry is woken at the end of that
+cycle.
+
 ``formal/tcu_bank_pipeline.m`` is the cycle model. One rule is the clock
 edge and advances the grant register, B0, B1, B2 and B3 together with every
 bank and top register: the replay offer and ``replay_ack``, the miss offer
 and ``miss_ack``, the ``l2_req`` register, the fill register,
-``fill_write_req``, ``fill_free``, ``credit_return``, ``pf_done``, the release
-broadcast, the park credits and the two-cycle fill-write history. Only the
-stalls and bypasses that the datasheet states are modelled: the bubble after
-a fill-write grant, the fill-write spacing, the credit rule with the credit
+``fill_write_req``, ``fill_free``, ``credit_return``, ``pf_done``, the
+prefetch slot, the release broadcast, the park credits and the two-cycle
+fill-write history. Entry wake-ups and the replay offer are computed from
+the registered entry and line state, so an entry that parks in the cycle
+its line turns READY, or in the cycle a line turns FREE, is woken at the end
+of the next cycle and offered one cycle after that. Only the stalls and
+bypasses that the datasheet states are modelled: the bubble after a
+fill-write grant, the fill-write spacing, the credit rule with the credit
 returned in the same cycle, the one-cycle ``replay_ack`` and ``miss_ack``
-with the offer ignored in the ack cycle, and RELEASE waiting for B1 and B2.
-The environment acts between clock edges: a port loads its station, L2
-places any owed beat in the fill register (one per cycle, any order, any
-delay), a ``tile_done`` pulse is raised, or the prefetch partition queues a
-prefetch.
+with the offer ignored in the ack cycle, and RELEASE waiting for B2. The
+environment acts between clock edges: a port loads its station, L2 places
+any owed beat in the fill register (one per cycle, any order, any delay), a
+``tile_done`` pulse is raised, or the prefetch partition queues a prefetch.
+
+Both models follow the pin rules of the datasheet, sections 3.7 and 3.8. A
+prefetch that matches a READY line whose write is done pins the way that
+holds the line, or is dropped, and never allocates. A release of slot *s*
+clears the pin requests of the fill-buffer lines that name slot *s*, and a
+prefetch waiting in the top's prefetch slot is dropped with ``pf_done`` and
+no ``pf_retry``.
 
 The sizes are the smallest at which requests collide, and the cycle model is
-cut further to stay within the time limit (section 6). They are listed
+cut further to stay within the time limit (section 7). They are listed
 below.
 
 ===================== ================ ================
@@ -76,15 +96,14 @@ Property          Check
 Ownership         at most one PENDING or READY line per address; a valid tag
                   in at most one way; no unwritten line also in the array
 Data              every return carries its own line's data, taken from the
-                  way or from the fill-buffer line it is served from (a replay
-                  of an evicted line needs two lines, see section 6); a
+                  way or from the fill-buffer line it is served from; a
                   fill-buffer read in B2 finds its line still held; a beat of
                   a miss sent before reset never lands in a line (message
                   model); after an invalidate every request accepted later
                   gets new data (message model)
-Order             a WAIT entry points at a PENDING line and a READY or linked
-                  OUT entry at a READY line of its own address; the replay
-                  offer takes READY entries ahead of WOKEN ones
+Order             a WAIT entry points at a PENDING or READY line of its own
+                  address, and a READY or linked OUT entry at a READY line;
+                  the replay offer takes READY entries ahead of WOKEN ones
 Credits           credits, credits in flight, demands in the grant register,
                   B0 and B1, and park entries in use add up to the park depth
 Requests          every accepted request is held exactly once (station,
@@ -92,89 +111,93 @@ Requests          every accepted request is held exactly once (station,
 Pins              a pinned way's tile is not done and its slot is the tile
                   modulo 4; in the cycle model a pin set in the cycle of its
                   release may stand until the end of that cycle
+Prefetch answers  ``pf_done`` reaches the partition only for an outstanding
+                  prefetch, and never twice for one (cycle model)
 Deadlock          see below
 ================= ==============================================================
 
 Deadlock is checked differently in the two models. In the message model
 every rule other than the environment's makes progress, so an invariant
 requires that some such rule is enabled whenever a request is outstanding.
-In the cycle model the environment may stop sending work at any point, and
-the checker's deadlock detection then reports a state in which no clock edge
-changes anything while a request is outstanding. A livelock, in which the
-state keeps changing without a return, is not detected by either model.
-With no new work no such cycle exists in the message model, because a line
-can only be allocated again by a request that is then served.
+The entry wake-up rules count as progress. In the cycle model the
+environment may stop sending work at any point, and the checker's deadlock
+detection then reports a state in which no clock edge changes anything while
+a request is outstanding. A livelock, in which the state keeps changing
+without a return, is not detected by either model.
 
 Each check was seen to fail on a seeded fault (``make model-faults``). The
-seeded faults and the first error each one gave are listed below.
+seeded faults and the first error each one gave in this run are listed
+below.
 
-======== ===== =============================================== ====================================================
-Model    Fault Change                                          First error
-======== ===== =============================================== ====================================================
-messages 1     misses sent after reset without ``l2_idle``     stale fill lands in a line allocated after reset
-messages 2     no park credits                                 park queue overflow
-messages 3     replay offers in entry order                    an outstanding request always has a step to wait for
-messages 4     release without waiting for parked entries      parked entries refer to their own line
-pipeline 1     replay offers in entry order                    deadlock
-pipeline 2     prefetch B1 without the tile-done check         no pin on a done tile
-pipeline 3     lines in RELEASE still matched                  fill-buffer read of a line that is no longer held
-======== ===== =============================================== ====================================================
+======== ===== ================================================ ======================================================= =========
+Model    Fault Change                                           First error                                             States
+======== ===== ================================================ ======================================================= =========
+messages 1     misses sent after reset without ``l2_idle``      stale fill lands in a line allocated after reset        2,388
+messages 2     no park credits                                  park queue overflow                                     51
+messages 3     replay offers in entry order                     an outstanding request always has a step to wait for    25,507
+messages 4     release without waiting for parked entries       parked entries refer to their own line                  511
+pipeline 1     replay offers in entry order                     deadlock                                                651,284
+pipeline 2     prefetch B1 without the tile-done check          no pin on a done tile                                   27,080
+pipeline 3     lines in RELEASE still matched                   fill-buffer read of a line that is no longer held       483,979
+pipeline 4     slot dropped also when granted in the release    ``pf_done`` with no prefetch outstanding                29,538
+               cycle
+======== ===== ================================================ ======================================================= =========
 
-Three other faults were tried and are not caught, because the remaining
-rules already prevent them. A replay of a READY entry that is looked up by
-compare instead of by its line number gets the same line, because a line
-stays READY while an entry refers to it (message model, ``FILL_LINES = 1``
-only). A prefetch that reaches B1 for a done tile cannot occur in the message
-model once the fix of section 4.4 drops it at the release. A line that goes
-from RELEASE to FREE without waiting for B2 is still read correctly, because
-the B2 read of an operation served in B1 falls in the first RELEASE cycle
-and the line is cleared only at the end of it. With the release timing of
-section 5 the wait for B2 is therefore a margin of one cycle.
+A line that goes from RELEASE to FREE without waiting for B2 was tried on the
+cycle model of this run and is not caught (5,275,698 states, no error). The
+B2 read of an operation served in B1 falls in the first RELEASE cycle, and
+the line is cleared only at the end of that cycle, so the wait for B2 is a
+margin of one cycle. Two faults tried on the earlier models were not rerun.
+A replay of a READY entry that is looked up by compare instead of by its line
+number gets the same line, because a line stays READY while an entry refers
+to it (message model, ``FILL_LINES = 1`` only). A prefetch that reaches B1
+for a done tile cannot occur in the message model, because the release drops
+a prefetch waiting in the slot.
 
 3. Results
 ==========
 
 ``make model`` builds both checkers with ``-O2 -mcx16``, runs each with two
-threads and a limit of 300 s, and passes only on the checker's own
-no-error line. The results on the committed models are listed below. The
-times were taken on a shared machine and vary with its load, and the
-message model uses two thirds of the limit.
+threads and a limit of 300 s, and passes only on the checker's own no-error
+line. The results on the committed models are listed below. The times were
+taken on a shared machine with a load of about 8 on 15 cores and vary with
+it. The message model uses nearly three quarters of the limit.
 
 ======== ============== ======== =========
 Model    States         Time     Result
 ======== ============== ======== =========
-messages 6,769,850      204 s    no error
-pipeline 4,144,194      60 s     no error
+messages 7,955,345      215 s    no error
+pipeline 5,342,866      78 s     no error
 ======== ============== ======== =========
 
-The committed models contain the fixes of section 4. ``make model-findings``
-runs each model with the rule as first specified and passes when every one
-of those variants stops with its counterexample. The variants and their
-errors are listed below.
+The changes of this run added about 1.2 million states to each model. The
+models as committed before gave 6,769,850 and 4,144,194 states.
 
-======== =========================== ====================================================
-Model    Setting                     First error
-======== =========================== ====================================================
-pipeline ``READY_FIX = 0``           parked entries refer to their own line
-pipeline ``FREE_FIX = 0``            deadlock
-messages ``PIN_FIX = 0``, 2 lines    prefetch pin request set on a line already written
-messages ``TILE_FIX = 0``            fill write pins a line to a tile that is done
-======== =========================== ====================================================
+The committed models follow the datasheet. ``make model-findings`` runs each
+model with a rule as first written and passes when every one of those
+variants stops with its counterexample. The variants and their errors in this
+run are listed below.
+
+======== =========================== ======================================================= =========
+Model    Setting                     First error                                             States
+======== =========================== ======================================================= =========
+pipeline ``READY_RULE = 0``          deadlock                                                50,256
+pipeline ``FREE_RULE = 0``           deadlock                                                725,084
+messages ``PIN_RULE = 0``, 2 lines   prefetch pin request set on a line already written      3,542
+messages ``TILE_RULE = 0``           fill write pins a line to a tile that is done           99,715
+======== =========================== ======================================================= =========
 
 4. Findings
 ===========
 
-Four faults of the protocol as first specified were found. Each is given as
-a concrete case with the smallest fix, which the models contain. The
-datasheet now closes 4.1 and 4.2 with wake-ups that follow the line's state
-rather than its change, which wakes the late entry one cycle later than the
-models do, and states the rule of 4.3. The models were not rerun with the
-level form of the wake-ups. Section 4.4 is still open in the datasheet.
+Four faults of the protocol as first written were found. Each is given as a
+concrete case, followed by the rule with which the datasheet now settles it.
+Both models contain that rule and pass with it.
 
 4.1 A park in the cycle its line turns READY is never woken
 -----------------------------------------------------------
 
-Found by the cycle model (``READY_FIX = 0``: parked entry on a READY line).
+Found by the cycle model (``READY_RULE = 0``: deadlock).
 
 #. Cycle *n*: a demand for line X from port 0 is in B1. It misses with a
    FREE line, allocates line 0 (PENDING) and parks in entry 0 (WAIT).
@@ -187,13 +210,16 @@ Found by the cycle model (``READY_FIX = 0``: parked entry on a READY line).
 #. Entry 1 is never offered. Line 0 is never released, every later miss of
    the bank parks as a retry, and neither request nor any later miss returns.
 
-Fix: an operation that parks in B1 on a line whose last beat is written in
-the same cycle is entered as READY.
+The datasheet (section 3.5) now makes a WAIT entry READY in any cycle in
+which its line is READY. In the case above, entry 1 becomes READY at the end
+of cycle *m* + 1. With the first wording the earlier check (a WAIT entry
+points at a PENDING line) no longer applies, because a WAIT entry now sees
+its READY line for one cycle, so the counterexample ends in a deadlock.
 
 4.2 A retry parked in the cycle a line turns FREE is never woken
 ----------------------------------------------------------------
 
-Found by the cycle model (``FREE_FIX = 0``: deadlock).
+Found by the cycle model (``FREE_RULE = 0``: deadlock).
 
 #. A prefetch of line A allocates line 0. Both beats arrive and the line is
    READY with no parked entry.
@@ -207,13 +233,14 @@ Found by the cycle model (``FREE_FIX = 0``: deadlock).
 #. No other line is in use, so no line becomes FREE again. Unless new misses
    arrive, the request never returns.
 
-Fix: an operation that parks as a retry in a cycle in which any line becomes
-FREE is entered as WOKEN.
+The datasheet (section 3.5) now makes a RETRY entry WOKEN in any cycle in
+which some line is FREE. In the case above, entry 0 becomes WOKEN at the end
+of cycle *n* + 3.
 
 4.3 A prefetch that matches an already written line loses its pin
 -----------------------------------------------------------------
 
-Found by the message model at ``FILL_LINES = 2`` (``PIN_FIX = 0``: prefetch
+Found by the message model at ``FILL_LINES = 2`` (``PIN_RULE = 0``: prefetch
 pin request set on a line that is already written).
 
 #. A demand for line B misses, allocates line 0 and parks. Both beats
@@ -221,25 +248,24 @@ pin request set on a line that is already written).
 #. The fill write of line 0 writes B into a way, unpinned. Line 0 stays READY
    because its entry has not been replayed yet.
 #. A prefetch of B for tile *T* is granted (line 1 is FREE). Rule 2 of the
-   prefetch outcome (datasheet, section 3.7) matches line 0 and sets its pin
-   request. The write of line 0 is done, so the request is never applied,
-   and B can be evicted before *T* is done. The interface specification
-   (section 3.2) promises that a prefetched line stays until its tile is
-   done.
+   prefetch outcome matches line 0 and sets its pin request. The write of
+   line 0 is done, so the request is never applied, and B can be evicted
+   before *T* is done. The interface specification (section 3.2) promises
+   that a prefetched line stays until its tile is done.
 
-Letting the prefetch fall through to the tag compare instead was also
-checked and fails: a pinned fill of line C evicts B while line 0 still holds
-it READY, the prefetch of B then misses and allocates line 1, and two lines
-own B.
+Letting the prefetch fall through to the tag compare and allocate was also
+checked on the earlier models and fails: a pinned fill of line C evicts B
+while line 0 still holds it READY, the prefetch of B then misses and
+allocates line 1, and two lines own B.
 
-Fix: rule 2 sets the pin request only while the line's write is not done.
-Otherwise the prefetch pins the way that holds the line when the tag hits,
-and is dropped when it does not. It never allocates.
+The datasheet (section 3.7) now treats a prefetch that matches a READY line
+whose write is done as a tag lookup. It pins the way that holds the line, or
+is dropped when the line has left the array, and it never allocates.
 
 4.4 Three-bit tile numbers outlive their tile
 ---------------------------------------------
 
-Found by the message model (``TILE_FIX = 0``: fill write pins a line to a
+Found by the message model (``TILE_RULE = 0``: fill write pins a line to a
 tile that is done).
 
 #. A prefetch of line A for tile 0 allocates line 0 with a pin request for
@@ -254,9 +280,10 @@ tile that is done).
 A prefetch that waits in the top's prefetch slot for ``fill_free`` while its
 tile finishes has the same fault in B1.
 
-Fix: the release broadcast also clears the pin request of every
-fill-buffer line in the released slot, and the top answers a prefetch
-waiting in its slot with ``pf_done`` when the release of its slot arrives.
+The datasheet (sections 3.8 and 4.5) now clears, at a release of slot *s*,
+the pin request of every fill-buffer line that names slot *s*, and the top
+drops a prefetch waiting in its prefetch slot when that prefetch's slot is
+released, answering ``pf_done`` without ``pf_retry``.
 
 5. Decisions
 ============
@@ -267,16 +294,21 @@ given, and the RTL must do the same or the models must be rerun.
 - The replay offer and the miss offer are held until their ack. A bank that
   re-picked its offer every cycle could change it in the cycle the top takes
   it, and the one-bit ack would then mark the wrong entry or line.
+- The replay offer is chosen from the registered entry state, so an entry
+  woken at one edge is offered at the next.
 - A replay slot takes an offer only when it is empty at the start of the
   cycle, not in the cycle its replay is granted.
 - READY goes to RELEASE at the end of the cycle in which the line's write
   is done (registered) and no entry refers to it, the entry cleared by the
-  current B1 included. RELEASE goes to FREE at the end of the first cycle in
-  which no operation in B1 or B2 is served from the line.
+  current B1 included.
 - ``fill_write_req`` ignores the line whose fill write is entering B1.
 - A demand that hits in the array makes the way most recently used.
 - A credit returned and a demand granted in the same cycle cancel, so the
   count never exceeds the park depth.
+- A prefetch that the bank arbiter grants from the slot in the cycle of its
+  slot's release is not dropped by the top. Its B1 drops it, because the
+  tile is then done. Dropping it in the slot as well gives a second
+  ``pf_done`` (fault 4 of the cycle model).
 - In the message model a miss is taken and acknowledged in one step, and a
   replay's B1 comes after its ``replay_ack``. Both follow from the pipeline
   timing (the ack arrives two cycles before the replay's B1, and the first
@@ -285,7 +317,28 @@ given, and the RTL must do the same or the models must be rerun.
   the tile that is just done, because a prefetch in B1 was issued before the
   release and so belongs to a tile no later than the old oldest tile plus 3.
 
-6. What the models leave out
+6. Open points in the datasheet
+===============================
+
+The points below were found while the models were brought in line. None of
+them makes a model fail.
+
+- The table of line states in section 3.3 says that a line in RELEASE waits
+  until no operation in B1 or B2 is served from it, and the text below it
+  says B2 only. Both give the same result, because nothing in B1 is served
+  from a RELEASE line, and the models follow the text.
+- A prefetch that matches a READY line whose write is done, after the line
+  has left the array, is dropped even when the set has an unpinned way (the
+  case of section 4.3 with line C written unpinned). The interface
+  specification (section 3.2) names only a set with every way pinned as a
+  reason to drop a prefetch. The effect is on hit latency only. The case
+  needs ``FILL_LINES = 2`` and was not reached within the time limit.
+- A woken retry can find every line taken again by the time its replay
+  reaches B1, because demands and prefetches may allocate the FREE line
+  first. It then parks as a retry once more. Nothing bounds how often this
+  repeats, and the models do not detect a livelock.
+
+7. What the models leave out
 ============================
 
 The message model leaves out all timing inside the pipeline: lookups are
@@ -295,8 +348,9 @@ a separate late grant), no fill-write bubble and no arbitration order. At
 ``FILL_LINES = 1`` two lines never compete, so the eviction of a line whose
 entries are still parked (section 4.3) and the replay of an evicted line are
 reached only in the ``FILL_LINES = 2`` run of ``make model-findings``, which
-stops at its first error. A full run at ``FILL_LINES = 2`` was not completed
-within the five-minute limit and is not part of ``make model``.
+stops at its first error. A run at ``FILL_LINES = 2``, made to look for the
+dropped prefetch of section 6, stopped at the limit after 9.6 million states
+with no error, and is not part of ``make model``.
 
 The cycle model was cut to stay within the limit. It leaves out reset,
 ``l2_idle`` and the invalidate, which the message model covers. With one
@@ -305,8 +359,13 @@ credit deadlock and queue overflow are checked only by the message model.
 Prefetches are for the oldest unfinished tile only. The skid buffer, the
 return stations and the strip crossings are not modelled, and the fixed
 delays from ``l2_req`` to the fill register are folded into the L2 delay,
-so L2 may answer in the cycle after it takes the request.
+so L2 may answer in the cycle after it takes the request. The register that
+passes ``pf_done`` back to the partition is folded into the bank's answer
+register.
 
 Neither model has more than one bank, four ways, more than one set, the
-prefetch partition's address generation or its repeat filter, and neither
-checks that a hit returns within the stated latency.
+prefetch partition's address generation or its repeat filter. Neither checks
+that a hit returns within the stated latency, or that a pinned line stays in
+the array until its tile is done. Prefetches in the message model are
+queued for either tile in any order, although the partition issues them in
+tile order.

@@ -183,7 +183,7 @@ PENDING  allocated in B1; its miss is offered to the miss arbiter, then waits
 READY    both beats received; matched; a fill write is requested until done
          or skipped
 RELEASE  write done or skipped and no queue entry refers to it; no longer
-         matched, waits until no operation in B1 or B2 is served from it
+         matched, waits until no operation in B2 is served from it
 ======== =====================================================================
 
 A line leaves RELEASE for FREE at the end of the first cycle in which no
@@ -339,7 +339,9 @@ partition issues into an empty slot with a one-cycle pulse and issues nothing
 more for that bank until ``pf_done`` comes back, so the slot is never
 overwritten. ``pf_done`` and ``pf_retry`` are passed back through one register. A
 prefetch that waits in its slot when its tile's pin slot is released is
-dropped and answered with ``pf_done`` (section 3.8).
+dropped and answered with ``pf_done`` (section 3.8). A prefetch granted in
+that same cycle has already left the slot and is not dropped by the top.
+The bank drops it in B1 by its tile check.
 
 4.6 Configuration and invalidate
 --------------------------------

@@ -23,15 +23,15 @@ const
   --   4 release does not wait for parked entries
   FAULT       : 0;
 
-  -- 0 applies rule 2 of the prefetch outcome to every matched line, as
-  -- specified; 1 pins the way instead when the matched line is already
-  -- written, and drops the prefetch when no way holds it.
-  PIN_FIX     : 1;
+  -- 1 treats a prefetch that matches a written line as a tag lookup, as
+  -- the datasheet now states; 0 sets the line's pin request, as first
+  -- written.
+  PIN_RULE    : 1;
 
-  -- 0 keeps 3-bit tile numbers in the fill buffer and the prefetch slot, as
-  -- specified; 1 clears a line's pin request and drops a prefetch waiting
-  -- in its slot when the release of their pin slot arrives.
-  TILE_FIX    : 1;
+  -- 1 clears a line's pin request and drops a prefetch waiting in its slot
+  -- at the release of their pin slot, as the datasheet now states; 0 keeps
+  -- their 3-bit tile numbers until used, as first written.
+  TILE_RULE   : 1;
 
 -- ---------------------------------------------------------------------------
 -- Types
@@ -215,6 +215,17 @@ begin
   undefine queue[entry].line;
 end;
 
+-- A line taken in the cycle it is FREE still wakes every retry at the end
+-- of that cycle.
+procedure wake_retries();
+begin
+  for e : entry_t do
+    if queue[e].state = RETRY then
+      queue[e].state := WOKEN;
+    end;
+  end;
+end;
+
 procedure clear_way(w : way_t);
 begin
   way[w].valid := false;
@@ -390,6 +401,7 @@ begin
       end;
     end;
     if found then
+      wake_retries();
       fill[l].state := PENDING;
       fill[l].address := address;
       park(is_replay, entry, port, address, fresh, WAIT, l);
@@ -460,7 +472,7 @@ begin
   for f : line_t do
     if !done & (fill[f].state = PENDING | fill[f].state = READY)
        & fill[f].address = address then
-      if fill[f].written & PIN_FIX = 1 then
+      if fill[f].written & PIN_RULE = 1 then
         for w : way_t do
           if !done & way[w].valid & way[w].tag = address then
             if stale then
@@ -510,6 +522,7 @@ begin
       end;
     end;
     if found then
+      wake_retries();
       fill[l].state := PENDING;
       fill[l].address := address;
       fill[l].pin := true;
@@ -694,11 +707,6 @@ ruleset l : line_t; b : beat_t do
       fill[l].data[b] := l2[l].data;
       if fill[l].beats[0] & fill[l].beats[1] then
         fill[l].state := READY;
-        for e : entry_t do
-          if queue[e].state = WAIT & queue[e].line = l then
-            queue[e].state := QREADY;
-          end;
-        end;
       end;
     else
       error "beat for a line that is not waiting";
@@ -764,11 +772,28 @@ ruleset l : line_t do
   ==>
   begin
     clear_line(l);
-    for e : entry_t do
-      if queue[e].state = RETRY then
-        queue[e].state := WOKEN;
-      end;
-    end;
+  end;
+end;
+
+-- ---------------------------------------------------------------------------
+-- Entry wake-ups
+-- ---------------------------------------------------------------------------
+
+-- Entries follow their line's state, so a wake-up may lag the change that
+-- enables it.
+ruleset e : entry_t do
+  rule "parked entry sees its line READY"
+    queue[e].state = WAIT & fill[queue[e].line].state = READY
+  ==>
+  begin
+    queue[e].state := QREADY;
+  end;
+
+  rule "retry sees a FREE line"
+    queue[e].state = RETRY & any_free_line()
+  ==>
+  begin
+    queue[e].state := WOKEN;
   end;
 end;
 
@@ -838,7 +863,7 @@ begin
   end;
   for l : line_t do
     if fill[l].pin & fill[l].pin_tile = 0 then
-      if TILE_FIX = 1 then
+      if TILE_RULE = 1 then
         fill[l].pin := false;
         undefine fill[l].pin_tile;
       else
@@ -850,7 +875,7 @@ begin
     end;
   end;
   if held.valid & held.tile = 0 then
-    if TILE_FIX = 1 & held.issued then
+    if TILE_RULE = 1 & held.issued then
       clear_held();
     else
       held.done := true;
@@ -957,8 +982,8 @@ invariant "parked entries refer to their own line"
     queue[e].state = EMPTY | queue[e].state = RETRY | queue[e].state = WOKEN
     | (queue[e].state = OUT & !queue[e].linked)
     | (queue[e].linked & fill[queue[e].line].address = queue[e].address
-       & (queue[e].state != WAIT | fill[queue[e].line].state = PENDING)
-       & (queue[e].state = WAIT | fill[queue[e].line].state = READY))
+       & (fill[queue[e].line].state = READY
+          | (queue[e].state = WAIT & fill[queue[e].line].state = PENDING)))
   end;
 
 -- Every step below makes progress, so a state in which none can run while
@@ -977,6 +1002,10 @@ invariant "an outstanding request always has a step to wait for"
      & exists l : line_t do fill[l].state = PENDING & !fill[l].sent end)
   | (exists l : line_t do l2_owes(l) end)
   | (!l2_idle_seen & forall l : line_t do !l2_owes(l) end)
+  | (exists e : entry_t do
+       (queue[e].state = WAIT & fill[queue[e].line].state = READY)
+       | (queue[e].state = RETRY & any_free_line())
+     end)
   | (exists l : line_t do
        (fill[l].state = READY & !fill[l].written)
        | (fill[l].state = READY & fill[l].written

@@ -19,13 +19,14 @@ const
   --   1 replay offer in entry order, retries included
   --   2 prefetch pinned without the tile-done check
   --   3 lines in RELEASE still matched
+  --   4 prefetch slot dropped at a release even when granted in that cycle
   FAULT       : 0;
 
-  -- 0 applies the wake-ups of a line turning READY or FREE only to entries
-  -- already parked, as specified; 1 also wakes the operation that parks in
-  -- B1 in the same cycle.
-  READY_FIX   : 1;
-  FREE_FIX    : 1;
+  -- 1 wakes parked entries on the line's state in every cycle, as the
+  -- datasheet now states; 0 wakes them only in the cycle the line turns
+  -- READY or FREE, and only if they were parked before it, as first written.
+  READY_RULE  : 1;
+  FREE_RULE   : 1;
 
 -- ---------------------------------------------------------------------------
 -- Types
@@ -483,8 +484,11 @@ var
   victim         : way_t;
   returns_credit : boolean;
   answer         : pf_answer_t;
+  slot_dropped   : boolean;
   becomes_ready  : 0..FILL_LINES;
   becomes_free   : array [line_t] of boolean;
+  sees_ready     : array [entry_t] of boolean;
+  sees_free      : array [entry_t] of boolean;
   done           : boolean;
 begin
   -- ---------------------------------------------------------------------
@@ -579,6 +583,20 @@ begin
                        & !(b2.valid & b2.from_line & b2.line = l);
   end;
 
+  -- The offer is chosen from registered entry state.
+  if replay_ack & offer.valid then
+    next_offer := offer_choice(offer.entry);
+  else
+    next_offer := offer_choice(PARK_DEPTH);
+  end;
+
+  for e : entry_t do
+    sees_ready[e] := queue[e].state = WAIT
+                     & fill[queue[e].line].state = READY;
+    sees_free[e] := queue[e].state = RETRY
+                    & exists l : line_t do fill[l].state = FREE end;
+  end;
+
   -- ---------------------------------------------------------------------
   -- B1
   -- ---------------------------------------------------------------------
@@ -669,17 +687,7 @@ begin
       end;
     end;
 
-    -- A park that coincides with its line turning READY or any line turning
-    -- FREE misses the wake-up unless the fix is applied.
     if parks then
-      if READY_FIX = 1 & park_state = WAIT & becomes_ready = park_line then
-        park_state := QREADY;
-      end;
-      if FREE_FIX = 1 & park_state = RETRY
-         & exists l : line_t do becomes_free[l] end then
-        park_state := WOKEN;
-      end;
-
       if b1.kind = REPLAY then
         park_entry := b1.entry;
       else
@@ -833,10 +841,12 @@ begin
     fill[fill_reg.line].data[fill_reg.beat] := fill_reg.data;
   end;
   if becomes_ready != FILL_LINES then
-    for e : entry_t do
-      if queue[e].state = WAIT & queue[e].line = becomes_ready
-         & !(parks & e = park_entry) then
-        queue[e].state := QREADY;
+    if READY_RULE = 0 then
+      for e : entry_t do
+        if queue[e].state = WAIT & queue[e].line = becomes_ready
+           & !(parks & e = park_entry) then
+          queue[e].state := QREADY;
+        end;
       end;
     end;
     fill[becomes_ready].state := READY;
@@ -852,11 +862,24 @@ begin
       fill[l].state := RELEASE;
     elsif becomes_free[l] then
       clear_line(l);
-      for e : entry_t do
-        if queue[e].state = RETRY & !(parks & e = park_entry) then
-          queue[e].state := WOKEN;
+      if FREE_RULE = 0 then
+        for e : entry_t do
+          if queue[e].state = RETRY & !(parks & e = park_entry) then
+            queue[e].state := WOKEN;
+          end;
         end;
       end;
+    end;
+  end;
+
+  -- Entries follow the registered line state, so an entry parked in the
+  -- cycle its line changes is woken one cycle later.
+  for e : entry_t do
+    if READY_RULE = 1 & sees_ready[e] then
+      queue[e].state := QREADY;
+    end;
+    if FREE_RULE = 1 & sees_free[e] then
+      queue[e].state := WOKEN;
     end;
   end;
 
@@ -872,11 +895,9 @@ begin
       error "replay ack for an entry that is not offered";
     end;
     queue[offer.entry].state := OUT;
-    next_offer := offer_choice(offer.entry);
     offer.valid := next_offer != PARK_DEPTH;
     if offer.valid then offer.entry := next_offer; else undefine offer.entry; end;
   elsif !offer.valid then
-    next_offer := offer_choice(PARK_DEPTH);
     offer.valid := next_offer != PARK_DEPTH;
     if offer.valid then offer.entry := next_offer; end;
   end;
@@ -931,7 +952,13 @@ begin
   -- ---------------------------------------------------------------------
 
   -- A release and a pin set of the same slot in one cycle leave it clear.
+  -- A prefetch granted from the slot in the release cycle is not dropped
+  -- there, because B1 drops it and a second pf_done would reach the
+  -- partition.
+  slot_dropped := false;
   if release_valid then
+    slot_dropped := pf_slot.valid & pf_slot.tile % 4 = 3
+                    & (grant.kind != PREFETCH | FAULT = 4);
     for w : way_t do
       if way[w].pinned & way[w].slot = 3 then
         unpin(w);
@@ -988,9 +1015,10 @@ begin
     clear_pf_slot();
   end;
 
-  -- A prefetch left waiting in the slot when its tile finishes is answered
-  -- there, so no 3-bit tile number outlives its tile.
-  if pf_slot.valid & tile_done(pf_slot.tile) then
+  if slot_dropped then
+    if answer.valid then
+      error "two answers to one prefetch";
+    end;
     clear_pf_slot();
     pf_answer.valid := true;
     pf_answer.retry := false;
@@ -1167,13 +1195,14 @@ invariant "no pin on a done tile"
           | (release_valid & way[w].pin_tile = 7)))
   end;
 
+-- A WAIT entry sees its line READY for one cycle before it is woken.
 invariant "parked entries refer to their own line"
   forall e : entry_t do
     queue[e].state = EMPTY | queue[e].state = RETRY | queue[e].state = WOKEN
     | (queue[e].state = OUT & !queue[e].linked)
     | (queue[e].linked & fill[queue[e].line].address = queue[e].address
-       & (queue[e].state != WAIT | fill[queue[e].line].state = PENDING)
-       & (queue[e].state = WAIT | fill[queue[e].line].state = READY))
+       & (fill[queue[e].line].state = READY
+          | (queue[e].state = WAIT & fill[queue[e].line].state = PENDING)))
   end;
 
 invariant "credits match the free park entries"
