@@ -287,11 +287,14 @@ valid bit and every pin tag in one cycle.
 The 3-bit tile check alone cannot tell a tile that finished four or more
 tiles ago from a future one, so nothing that waits may rely on it. A release
 of slot *s* therefore also clears the pin request of every fill-buffer line
-whose request names slot *s*, and the top drops a prefetch that waits in its
-prefetch slot when that prefetch's slot is released, answering ``pf_done``
-without ``pf_retry``. A pin request and a waiting prefetch thus end with
-their tile, however many tiles finish while they wait. The check in B1 stays
-exact, because a prefetch spends only three cycles between its grant and B1.
+whose request names slot *s*. The top checks a prefetch that waits in its
+prefetch slot in every cycle and drops it, answering ``pf_done`` without
+``pf_retry``, in the first cycle in which its tile is done. A prefetch enters
+the slot at most three tiles late, because the partition's issue decision
+lags ``oldest_tile`` by two cycles, so the check cannot wrap before it sees
+the tile finish. A pin request and a waiting prefetch thus end with their
+tile, however many tiles finish while they wait. The check in B1 stays exact,
+because a prefetch spends only three cycles between its grant and B1.
 
 4. Top level
 ============
@@ -338,9 +341,9 @@ The top holds one prefetch slot per bank at the bank's end. The prefetch
 partition issues into an empty slot with a one-cycle pulse and issues nothing
 more for that bank until ``pf_done`` comes back, so the slot is never
 overwritten. ``pf_done`` and ``pf_retry`` are passed back through one register. A
-prefetch that waits in its slot when its tile's pin slot is released is
-dropped and answered with ``pf_done`` (section 3.8). A prefetch granted in
-that same cycle has already left the slot and is not dropped by the top.
+prefetch that waits in its slot is dropped and answered with ``pf_done``
+in the first cycle in which its tile is done (section 3.8). A prefetch granted
+in that same cycle has already left the slot and is not dropped by the top.
 The bank drops it in B1 by its tile check.
 
 4.6 Configuration and invalidate

@@ -494,6 +494,8 @@ module tcu_bank (
         .pin_request     (b1_prefetch && prefetch_pin_line),
         .pin_line        (match_line),
         .pin_tile        (b1_tile),
+        .release_valid   (release_valid),
+        .release_slot    (release_slot),
         .claim           (b0_valid && b0_op == `TCU_OP_FILL),
         .claim_line      (claim_line),
         .claim_addr      (claim_addr),

@@ -32,6 +32,8 @@ module tcu_bank_fill_buffer #(
     input  wire                  pin_request,
     input  wire [1:0]            pin_line,
     input  wire [2:0]            pin_tile,
+    input  wire                  release_valid,
+    input  wire [1:0]            release_slot,
 
     // fill write, claimed in B0 and finished in B1
     input  wire                  claim,
@@ -244,9 +246,13 @@ module tcu_bank_fill_buffer #(
                 miss_taken_q[line] <= 1'b0;
                 written_q[line] <= 1'b0;
             end else begin
+                // A release drops the request of its slot, because the 3-bit
+                // tile number reads as live again once four more tiles finish.
                 if (pin_request && pin_line == line[1:0]) begin
                     pin_valid_q[line] <= 1'b1;
                     pin_tile_q[line] <= pin_tile;
+                end else if (release_valid && pin_tile_q[line][1:0] == release_slot) begin
+                    pin_valid_q[line] <= 1'b0;
                 end
                 if (miss_load[line]) begin
                     miss_sent_q[line] <= 1'b1;

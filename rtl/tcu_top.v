@@ -281,6 +281,7 @@ module tcu_top (
                 .issue_line_addr (pf_line_addr[30*b+29:30*b]),
                 .issue_tile      (pf_tile[3*b+2:3*b]),
                 .granted         (slot_granted),
+                .oldest_tile     (oldest_tile),
                 .valid           (slot_valid),
                 .line_addr       (slot_line_addr),
                 .tile            (slot_tile),

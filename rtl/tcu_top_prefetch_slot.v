@@ -12,6 +12,7 @@ module tcu_top_prefetch_slot (
     input  wire [29:0] issue_line_addr,
     input  wire [2:0]  issue_tile,
     input  wire        granted,
+    input  wire [2:0]  oldest_tile,
     output wire        valid,
     output wire [29:0] line_addr,
     output wire [2:0]  tile,
@@ -27,17 +28,26 @@ module tcu_top_prefetch_slot (
     reg [2:0]  tile_q;
     reg        done_q;
     reg        retry_q;
+    wire       drop;
 
     // ------------------------------------------------------------------
     // Slot
     // ------------------------------------------------------------------
+
+    // Drop a prefetch in the cycle its tile is done, at its pin slot's
+    // release, because four more finished tiles would make its 3-bit tile
+    // number read as live. One issued just after the release enters at most
+    // three tiles late, which the age still resolves.
+    wire finished = (tile_q - oldest_tile) > 3'd3;
+
+    assign drop = valid_q & finished;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             valid_q <= 1'b0;
         end else if (issue) begin
             valid_q <= 1'b1;
-        end else if (granted) begin
+        end else if (granted | drop) begin
             valid_q <= 1'b0;
         end
     end
@@ -56,14 +66,16 @@ module tcu_top_prefetch_slot (
         tile_q      <= issue_tile;
     end
 
-    // The prefetch partition waits for the answer before it issues again.
+    // The prefetch partition waits for the answer before it issues again,
+    // so the bank never answers while the slot holds a prefetch.
     always @(posedge clk) begin
         if (check_enable) begin
             assert (!(issue && valid_q));
+            assert (!(bank_done && valid_q));
         end
     end
 
-    assign valid     = valid_q;
+    assign valid     = valid_q & ~finished;
     assign line_addr = line_addr_q;
     assign tile      = tile_q;
 
@@ -76,7 +88,7 @@ module tcu_top_prefetch_slot (
             done_q  <= 1'b0;
             retry_q <= 1'b0;
         end else begin
-            done_q  <= bank_done;
+            done_q  <= bank_done | drop;
             retry_q <= bank_retry;
         end
     end

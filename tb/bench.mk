@@ -23,21 +23,23 @@ check-model:
 # Fill-buffer size variants
 # ---------------------------------------------------------------------------
 
-# The sign-off bench builds the RTL at its default size. The park-queue and
-# credit cases also run at one and three fill lines, built here by Verilator
-# with the project's own SRAM and clock-gate models.
+# The sign-off bench builds the RTL at its default size without assertions.
+# Here every run is repeated at the default size with the RTL's assertions
+# on, and the park-queue and credit cases at one and three fill lines, built
+# by Verilator with the project's own SRAM and clock-gate models.
 VERILATOR   ?= verilator
 RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIZE_TESTS_1 := dr2 dr4
+SIZE_TESTS_2 := workload conflicts misses prefetch config reset dr1 dr2 dr3_dr5 dr4 dr6 review
 SIZE_TESTS_3 := dr2
 
-.PHONY: bench-sizes bench-size-1 bench-size-3
+.PHONY: bench-sizes bench-size-1 bench-size-2 bench-size-3
 
-bench-sizes: bench-size-1 bench-size-3
+bench-sizes: bench-size-1 bench-size-2 bench-size-3
 
-bench-size-1 bench-size-3: bench-size-%: $(RTL_FILES) tb/tcu_tb.sv tb/models/tcu_cell_models.v
+bench-size-1 bench-size-2 bench-size-3: bench-size-%: $(RTL_FILES) tb/tcu_tb.sv tb/models/tcu_cell_models.v
 	rm -rf $(BUILD)/bench/size$*
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    -Wno-ZERODLY --timescale 1ns/1ps --x-initial unique --x-assign unique \
 	    -DTCU_FILL_LINES=$* -Irtl --Mdir $(BUILD)/bench/size$* -o bench \
 	    --top-module tcu_tb -j $(THREADS) -O1 \
