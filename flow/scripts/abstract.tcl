@@ -1,0 +1,28 @@
+# ---------------------------------------------------------------------------
+# abstract.tcl : LEF and one corner's Liberty of a placed partition
+# ---------------------------------------------------------------------------
+
+# One corner per session. With several corners loaded, every view gets the
+# slow corner's clock-to-output, which hides hold misses at the top.
+set corner $::env(ABSTRACT_CORNER)
+array set corner_libs {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES typ TC_NLDM_LIB_FILES}
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+foreach lib [concat $::env($corner_libs($corner)) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
+
+# The constraints leave out set_driving_cell when TCU_ABSTRACT is 1,
+# because write_timing_model counts an input's driving cell into every arc.
+set ::env(TCU_ABSTRACT) 1
+read_sdc $::env(TCU_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set name $::env(DESIGN_NAME)
+write_timing_model -library_name ${name}_$corner -cell_name $name \
+    $::env(RESULTS_DIR)/${name}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
+}

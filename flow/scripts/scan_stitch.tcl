@@ -1,0 +1,117 @@
+# ---------------------------------------------------------------------------
+# scan_stitch.tcl : chains by location after global placement
+# ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# One chain per scan_in bit of the level
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
+    incr chains
+}
+if {$chains == 0} {
+    error "no scan_in ports"
+}
+
+# ---------------------------------------------------------------------------
+# Order along a serpentine
+# ---------------------------------------------------------------------------
+
+# Flops are walked in horizontal bands, alternating direction, and the walk
+# is cut into equal chains, so that every chain covers one compact region.
+# lsort is stable, so sorting by position and then by band gives the walk.
+set band [expr {round(4.32 * $dbu)}]
+set keyed {}
+foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} { continue }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row [expr {$y / $band}]
+    lappend keyed [list $row [expr {$row % 2 == 0 ? $x : -$x}] $inst]
+}
+set keyed [lsort -integer -index 1 $keyed]
+set keyed [lsort -integer -index 0 $keyed]
+set total [llength $keyed]
+
+# ---------------------------------------------------------------------------
+# Stitch
+# ---------------------------------------------------------------------------
+
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc output_net {block inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc distance {inst box} {
+    set inst_box [$inst getBBox]
+    return [expr {abs([$inst_box xMin] - [$box xMin]) + abs([$inst_box yMin] - [$box yMin])}]
+}
+
+set buffer_master [$db findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]]
+set lengths {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $total / $chains}]
+    set last  [expr {($chain + 1) * $total / $chains - 1}]
+
+    # Each chain ends at whichever of its two ends lies nearer its scan_out
+    # pin, which keeps the path to the port short.
+    set members [lmap entry [lrange $keyed $first $last] {lindex $entry 2}]
+    set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    if {[distance [lindex $members 0] $pin] < [distance [lindex $members end] $pin]} {
+        set members [lreverse $members]
+    }
+
+    set previous [port_net $block "scan_in\[$chain\]"]
+    foreach inst $members {
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} { $si disconnect }
+        $si connect $previous
+        set previous [output_net $block $inst QN]
+    }
+
+    # The RTL ties scan_out off. The port is moved to a new net driven by a
+    # buffer beside the last flop, which keeps the port load off the
+    # functional net, and the old driver goes if it now drives nothing.
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set old_net [$bterm getNet]
+    $bterm disconnect
+    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+        foreach iterm [$old_net getITerms] {
+            if {[$iterm isOutputSignal] && [llength [$old_net getITerms]] == 1} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        if {[llength [$old_net getITerms]] == 0} { odb::dbNet_destroy $old_net }
+    }
+    set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
+    $bterm connect $out_net
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    set box [[lindex $members end] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+
+    lappend lengths [expr {$last - $first + 1}]
+}
+
+global_connect
+puts "scan_stitch: $chains chains of [join $lengths {, }] flops"
