@@ -10,6 +10,9 @@ module tcu_tb;
     localparam int PARK_DEPTH = `TCU_PARK_DEPTH;
     localparam int HIT_LATENCY = 9;
     localparam int REQUEST_AGE_LIMIT = 20000;
+    localparam int RACE_RETURN_LIMIT = 60;
+    localparam int RETRY_HOLD_LATENCY = 200;
+    localparam int RETRY_RETURN_LIMIT = 90;
     localparam logic [31:0] EXPECT_UNSET = 32'hA5A5_A5A5;
 
     // script operations written by the reference model
@@ -172,6 +175,7 @@ module tcu_tb;
     bit          l2_idle_needed;
     logic [31:0] l2_log [$];
     int          l2_count [logic [31:0]];
+    int          l2_cycle [logic [31:0]];
     int          l2_requests_total;
     int          last_l2_cycle;
 
@@ -544,6 +548,7 @@ module tcu_tb;
         end else begin
             l2_count[line] = 1;
         end
+        l2_cycle[line] = cycle;
         l2_requests_total++;
         last_l2_cycle = cycle;
     endfunction
@@ -808,6 +813,29 @@ module tcu_tb;
     task automatic prefetch_line(logic [31:0] line);
         plist_queue.push_back(record_word(0, line, 0, 0, 0, 0));
     endtask
+
+    task automatic wait_l2_request(logic [31:0] line, int limit);
+        int start;
+        start = cycle;
+        while (!l2_count.exists(line)) begin
+            if (cycle - start > limit) begin
+                fail($sformatf("no L2 request for line %08h within %0d cycles", line, limit));
+                return;
+            end
+            wait_cycles(1);
+        end
+    endtask
+
+    // cycle in which the L2 model drives the later beat of an owed line
+    function automatic int last_beat_cycle(logic [31:0] line);
+        for (int tag = 0; tag < 16; tag++) begin
+            if (l2_busy[tag] && l2_line[tag] == line) begin
+                return l2_due[tag][0] > l2_due[tag][1] ? l2_due[tag][0] : l2_due[tag][1];
+            end
+        end
+        fail($sformatf("L2 owes no fill for line %08h", line));
+        return cycle;
+    endfunction
 
     // -----------------------------------------------------------------------
     // Scripts from the reference model
@@ -1209,6 +1237,8 @@ module tcu_tb;
     // -----------------------------------------------------------------------
 
     task automatic test_dr1();
+        int parked_offsets;
+        int served_offsets;
         for (int round = 0; round < 36; round++) begin
             int ports;
             int stagger;
@@ -1246,6 +1276,38 @@ module tcu_tb;
                 end
                 expect_l2_count(line, 1, "DR-1 line after its set filled");
             end
+        end
+
+        // a second request reaching B1 as the last beat of the line is written
+        set_l2(16, 0, 0, 1'b0, 100);
+        parked_offsets = 0;
+        served_offsets = 0;
+        for (int offset = -3; offset <= 12; offset++) begin
+            logic [31:0] line;
+            int first_id;
+            int second_id;
+            int beat_cycle;
+            line = line_of(offset & 3, 40 + offset, 24'h740 + offset);
+            push_lookup(0, line, random_words(), 0, 0, first_id);
+            wait_l2_request(line, 100);
+            beat_cycle = last_beat_cycle(line);
+            push_lookup(1, line, random_words(), 0, beat_cycle - offset, second_id);
+            wait_returned(0, first_id, beat_cycle - cycle + RACE_RETURN_LIMIT);
+            wait_returned(1, second_id, beat_cycle - cycle + RACE_RETURN_LIMIT);
+            // A return more than three cycles past the hit latency had parked,
+            // so the sweep must show both outcomes to have crossed the race.
+            if (returned_latency[1][second_id] > HIT_LATENCY + 3) begin
+                parked_offsets++;
+            end else begin
+                served_offsets++;
+            end
+            wait_quiet(8, 1000);
+            expect_l2_count(line, 1, $sformatf("request %0d cycles ahead of the last beat", offset));
+            lookup_wait(2, line, HIT_LATENCY);
+        end
+        if (parked_offsets == 0 || served_offsets == 0) begin
+            fail($sformatf("last-beat sweep: %0d requests parked and %0d served, so it missed the line turning ready",
+                           parked_offsets, served_offsets));
         end
     endtask
 
@@ -1364,6 +1426,8 @@ module tcu_tb;
 
     task automatic test_dr4();
         int issued [4];
+        int retried_offsets;
+        int allocated_offsets;
         for (int round = 0; round < 6; round++) begin
             int start;
             set_l2(30 + round * 7, 0, round % 3, 1'b0, 100);
@@ -1403,6 +1467,48 @@ module tcu_tb;
             wait_cycles(1);
         end
         wait_drain(25000);
+
+        // a retry parked in the cycle a fill line of bank 2 turns free
+        retried_offsets = 0;
+        allocated_offsets = 0;
+        for (int offset = 0; offset <= 20; offset++) begin
+            logic [31:0] released_line;
+            logic [31:0] retry_line;
+            int first_id;
+            int retry_id;
+            int beat_cycle;
+            int delay;
+
+            // remaining fill lines held by slow fills
+            set_l2(RETRY_HOLD_LATENCY, 0, 0, 1'b0, 100);
+            for (int line_index = 1; line_index < FILL_LINES; line_index++) begin
+                lookup(2 + line_index % 2, line_of(2, 40 + line_index, 24'hCC0 + offset));
+                wait_l2_request(line_of(2, 40 + line_index, 24'hCC0 + offset), 100);
+            end
+
+            set_l2(8, 0, 0, 1'b0, 100);
+            released_line = line_of(2, 44, 24'hCC0 + offset);
+            retry_line = line_of(2, 45, 24'hCC0 + offset);
+            push_lookup(0, released_line, random_words(), 0, 0, first_id);
+            wait_l2_request(released_line, 100);
+            beat_cycle = last_beat_cycle(released_line);
+            push_lookup(1, retry_line, random_words(), 0, beat_cycle + offset, retry_id);
+            wait_returned(1, retry_id, beat_cycle + offset - cycle + RETRY_RETURN_LIMIT);
+            // A miss that allocates reaches L2 eight cycles after it is accepted,
+            // and a later request shows that it parked as a retry first.
+            delay = l2_cycle.exists(retry_line) ? l2_cycle[retry_line] - pending_cycle[1][retry_id] : 0;
+            if (delay > 9) begin
+                retried_offsets++;
+            end else begin
+                allocated_offsets++;
+            end
+            wait_drain(1000);
+            expect_l2_count(retry_line, 1, $sformatf("retry %0d cycles after the last beat of the freed line", offset));
+        end
+        if (retried_offsets == 0 || allocated_offsets == 0) begin
+            fail($sformatf("fill-line release sweep: %0d requests retried and %0d allocated, so it missed the line turning free",
+                           retried_offsets, allocated_offsets));
+        end
     endtask
 
     // -----------------------------------------------------------------------
@@ -1410,6 +1516,14 @@ module tcu_tb;
     // -----------------------------------------------------------------------
 
     bit hammer_on;
+
+    // markers go first, so the stream stays in step with the shader
+    task automatic finish_empty_tiles(int count);
+        repeat (count) begin
+            plist_queue.push_back(marker_word());
+        end
+        pulse_tile_done(count);
+    endtask
 
     task automatic hammer_bank(int bank);
         while (hammer_on) begin
@@ -1489,6 +1603,35 @@ module tcu_tb;
         wait_quiet(10, 1000);
         lookup_wait(2, line_of(3, 20, 24'hD50), HIT_LATENCY);
         expect_l2_count(line_of(3, 20, 24'hD50), 1, "DR-6 demand line beside three pinned ways");
+
+        // five tiles finish while a prefetch fill is out, so its 3-bit tile looks current again
+        set_l2(200, 0, 0, 1'b0, 100);
+        late_line = line_of(1, 30, 24'hD60);
+        prefetch_line(late_line);
+        wait_l2_request(late_line, 400);
+        finish_empty_tiles(5);
+        wait_quiet(40, 2000);
+        set_l2(4, 0, 0, 1'b0, 100);
+        for (int way = 0; way < 5; way++) begin
+            lookup_wait(way % 4, line_of(1, 30, 24'hD61 + way));
+        end
+        lookup_wait(0, late_line);
+        expect_l2_count(late_line, 2, "prefetch fill of a tile that finished five tiles ago");
+
+        // the same while the prefetch waits in the top for a fill line of bank 1
+        set_l2(300, 0, 0, 1'b0, 100);
+        for (int line_index = 0; line_index < FILL_LINES; line_index++) begin
+            lookup(line_index, line_of(1, 32 + line_index, 24'hD70));
+            wait_l2_request(line_of(1, 32 + line_index, 24'hD70), 100);
+        end
+        set_l2(4, 0, 0, 1'b0, 100);
+        late_line = line_of(1, 31, 24'hD70);
+        prefetch_line(late_line);
+        wait_cycles(60);
+        finish_empty_tiles(5);
+        wait_drain(1000);
+        wait_quiet(100, 2000);
+        expect_l2_count(late_line, 0, "prefetch held in the top while its tile and four more finished");
     endtask
 
     // -----------------------------------------------------------------------
@@ -1499,6 +1642,7 @@ module tcu_tb;
         logic [31:0] lines [$];
         logic [31:0] line;
         int start;
+        int prefetch_delay;
 
         // invalidate while a prefetch fill is in flight
         set_l2(80, 0, 0, 1'b0, 100);
@@ -1565,6 +1709,42 @@ module tcu_tb;
             lookup(port, line_of(0, 40 + port, 24'hE40), 0, start + PARK_DEPTH + 4);
         end
         wait_drain(8000);
+
+        // time from a parameter-list record to its L2 request
+        set_l2(8, 0, 0, 1'b0, 100);
+        wait_quiet(20, 2000);
+        line = line_of(3, 2, 24'hE60);
+        start = cycle;
+        prefetch_line(line);
+        wait_l2_request(line, 400);
+        prefetch_delay = l2_cycle[line] - start;
+        wait_quiet(20, 2000);
+
+        // A prefetch of a line that is written but still held for its parked
+        // requests. The offset counts to the cycle in which the prefetch would
+        // reach L2 had it missed.
+        for (int offset = 0; offset <= 36; offset++) begin
+            int beat_cycle;
+            line = line_of(3, 8 + offset, 24'hE70 + offset);
+            set_l2(40, 0, 0, 1'b0, 100);
+            for (int index = 0; index < PARK_DEPTH; index++) begin
+                lookup(index % 4, line, 0, cycle + 1 + index / 4);
+            end
+            wait_l2_request(line, 100);
+            beat_cycle = last_beat_cycle(line);
+            wait_cycles(beat_cycle + offset - prefetch_delay - cycle);
+            prefetch_line(line);
+            wait_drain(1000);
+            wait_quiet(20, 2000);
+
+            // the pinned line survives every demand miss into its set
+            set_l2(4, 0, 0, 1'b0, 100);
+            for (int way = 0; way < 5; way++) begin
+                lookup_wait(way % 4, line_of(3, 8 + offset, 24'hEA0 + way));
+            end
+            lookup_wait(offset % 4, line, HIT_LATENCY);
+            expect_l2_count(line, 1, $sformatf("prefetch %0d cycles after the last beat of a held line", offset));
+        end
     endtask
 
     // -----------------------------------------------------------------------
