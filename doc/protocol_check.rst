@@ -282,8 +282,29 @@ tile finishes has the same fault in B1.
 
 The datasheet (sections 3.8 and 4.5) now clears, at a release of slot *s*,
 the pin request of every fill-buffer line that names slot *s*, and the top
-drops a prefetch waiting in its prefetch slot when that prefetch's slot is
-released, answering ``pf_done`` without ``pf_retry``.
+drops a prefetch waiting in its prefetch slot, answering ``pf_done`` without
+``pf_retry``. The models drop the waiting prefetch at the release of its
+slot. The RTL drops it in the first cycle in which its tile is done, which is
+the same cycle for a prefetch already waiting, and also covers a prefetch
+that enters the slot up to two cycles after its slot's release.
+
+4.5 Testbench cases
+-------------------
+
+Each finding is also a case of the top-level testbench, run through the
+ports by sweeping the offset that makes the race.
+
+========= ============= =====================================================
+Finding   Bench run     Case
+========= ============= =====================================================
+4.1       ``dr1``       second request swept over 16 offsets around the line's
+                        last beat
+4.2       ``dr4``       retry swept over 21 offsets after a line's last beat
+4.3       ``review``    prefetch of a written but held line swept over 37
+                        offsets
+4.4       ``dr6``       five tiles finish under a waiting prefetch fill, and
+                        under a prefetch waiting in the top's slot
+========= ============= =====================================================
 
 5. Decisions
 ============
@@ -323,16 +344,12 @@ given, and the RTL must do the same or the models must be rerun.
 The points below were found while the models were brought in line. None of
 them makes a model fail.
 
-- The table of line states in section 3.3 says that a line in RELEASE waits
-  until no operation in B1 or B2 is served from it, and the text below it
-  says B2 only. Both give the same result, because nothing in B1 is served
-  from a RELEASE line, and the models follow the text.
 - A prefetch that matches a READY line whose write is done, after the line
   has left the array, is dropped even when the set has an unpinned way (the
   case of section 4.3 with line C written unpinned). The interface
-  specification (section 3.2) names only a set with every way pinned as a
-  reason to drop a prefetch. The effect is on hit latency only. The case
-  needs ``FILL_LINES = 2`` and was not reached within the time limit.
+  specification (section 3.2) now names this reason too. The effect is on
+  hit latency only. The case needs ``FILL_LINES = 2`` and was not reached
+  within the time limit.
 - A woken retry can find every line taken again by the time its replay
   reaches B1, because demands and prefetches may allocate the FREE line
   first. It then parks as a retry once more. Nothing bounds how often this
