@@ -39,6 +39,7 @@ bench-sizes: bench-size-1 bench-size-2 bench-size-3
 
 bench-size-1 bench-size-2 bench-size-3: bench-size-%: $(RTL_FILES) tb/tcu_tb.sv tb/models/tcu_cell_models.v
 	rm -rf $(BUILD)/bench/size$*
+	mkdir -p $(BUILD)/bench
 	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    -Wno-ZERODLY --timescale 1ns/1ps --x-initial unique --x-assign unique \
 	    -DTCU_FILL_LINES=$* -Irtl --Mdir $(BUILD)/bench/size$* -o bench \

@@ -1,0 +1,106 @@
+# ---------------------------------------------------------------------------
+# scan_top.tcl : the top's own four chains, two per logic end
+# ---------------------------------------------------------------------------
+
+# Chains 0 to 17 belong to the partitions and pass through their own scan
+# ports. The top's flops sit in two ends 300 um apart, so each end gets two
+# chains of its own and no chain crosses the strip between its flops.
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+set chain_ports {west {18 19} east {20 21}}
+
+# ---------------------------------------------------------------------------
+# Flops of each end along a serpentine
+# ---------------------------------------------------------------------------
+
+set band [expr {round(4.32 * $dbu)}]
+set middle [expr {[[$block getDieArea] xMax] / 2}]
+foreach side {west east} {
+    set keyed($side) {}
+}
+foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} { continue }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row [expr {$y / $band}]
+    set side [expr {$x < $middle ? "west" : "east"}]
+    lappend keyed($side) [list $row [expr {$row % 2 == 0 ? $x : -$x}] $inst]
+}
+
+# ---------------------------------------------------------------------------
+# Stitch
+# ---------------------------------------------------------------------------
+
+proc stitch_chain {chain flops} {
+    global block db
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$bterm getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in_chain_$chain"]
+        $bterm connect $previous
+    }
+
+    foreach inst $flops {
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} { $si disconnect }
+        $si connect $previous
+        set qn [$inst findITerm QN]
+        set previous [$qn getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]_QN"]
+            $qn connect $previous
+        }
+    }
+
+    # The RTL ties scan_out low. The port moves to a buffer beside the last
+    # flop, which keeps the port load off the flop's functional net.
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set tie_net [$bterm getNet]
+    $bterm disconnect
+    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+        set loads 0
+        foreach iterm [$tie_net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads == 0} {
+            foreach iterm [$tie_net getITerms] { odb::dbInst_destroy [$iterm getInst] }
+            odb::dbNet_destroy $tie_net
+        }
+    }
+    set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
+    $bterm connect $out_net
+    set buffer_master [$db findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    set box [[lindex $flops end] getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [[lindex $flops end] getGroup] addInst $buffer
+    return [llength $flops]
+}
+
+set lengths {}
+foreach {side chains} $chain_ports {
+    set walk [lsort -integer -index 1 $keyed($side)]
+    set walk [lsort -integer -index 0 $walk]
+    set total [llength $walk]
+    set count [llength $chains]
+    set index 0
+    foreach chain $chains {
+        set first [expr {$index * $total / $count}]
+        set last  [expr {($index + 1) * $total / $count - 1}]
+        set flops {}
+        foreach entry [lrange $walk $first $last] {
+            lappend flops [lindex $entry 2]
+        }
+        lappend lengths "$chain $side [stitch_chain $chain $flops]"
+        incr index
+    }
+}
+
+global_connect
+puts "scan_top: chains [join $lengths {, }] flops"

@@ -1,0 +1,92 @@
+# ---------------------------------------------------------------------------
+# top.mk : top-level synthesis, floorplan, grid, scan and placement
+# ---------------------------------------------------------------------------
+
+TOP_DIR     := flow/tcu_top
+TOP_RESULTS := $(call flow_results,tcu_top)
+
+# Every RTL file is read so that the partitions' ports are known; the
+# partitions themselves are blackboxed in synthesis.
+RTL_tcu_top ?= rtl/tcu_defs.vh $(sort $(wildcard rtl/*.v))
+SDC_tcu_top ?= constraints/tcu_top_func.sdc
+
+# ---------------------------------------------------------------------------
+# Partition views
+# ---------------------------------------------------------------------------
+
+# The views come from the partitions' placed databases (make abstract-tcu_bank
+# abstract-tcu_prefetch). They are read here, never rebuilt from this file.
+TOP_BLOCK_LEFS      ?= $(call flow_results,tcu_bank)/tcu_bank.lef \
+                       $(call flow_results,tcu_prefetch)/tcu_prefetch.lef
+TOP_BLOCK_SLOW_LIBS ?= $(call flow_results,tcu_bank)/tcu_bank_slow.lib \
+                       $(call flow_results,tcu_prefetch)/tcu_prefetch_slow.lib
+
+# $1 stage, $2 script
+define top_stage_run
+$(TOP_RESULTS)/$1.odb: $(call flow_hash,tcu_top,$1)
+	@rm -f $$@
+	env TOP_BLOCK_LEFS="$(abspath $(TOP_BLOCK_LEFS))" \
+	    TOP_BLOCK_LIBS="$(abspath $(TOP_BLOCK_SLOW_LIBS))" \
+	$(call orfs,tcu_top) run RUN_SCRIPT=$(ROOT)/$2 RUN_LOG_NAME_STEM=$1
+	@test -f $$@
+endef
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# The flow's own 1_synth.odb cannot be linked before the partitions have
+# views, so synthesis stops at the netlist.
+$(eval $(call stage_hash,tcu_top,1_synth,,$(TOP_DIR)/config.mk $(RTL_tcu_top) $(SDC_tcu_top),$(FLOW_DONT_USE)))
+
+$(TOP_RESULTS)/1_2_yosys.v: $(call flow_hash,tcu_top,1_synth)
+	$(call orfs,tcu_top) clean_synth
+	$(call orfs,tcu_top) do-yosys-canonicalize
+	$(call orfs,tcu_top) do-yosys
+	@test -f $@
+
+# ---------------------------------------------------------------------------
+# Floorplan, grid, scan and placement
+# ---------------------------------------------------------------------------
+
+TOP_OPEN := flow/scripts/open.tcl flow/scripts/checks.tcl
+
+$(eval $(call stage_hash,tcu_top,2_floorplan,1_synth,$(TOP_DIR)/floorplan_top.tcl \
+    flow/scripts/sizes.tcl flow/scripts/checks.tcl $(TOP_BLOCK_LEFS)))
+$(call flow_hash,tcu_top,2_floorplan): $(TOP_RESULTS)/1_2_yosys.v
+$(eval $(call top_stage_run,2_floorplan,$(TOP_DIR)/floorplan_top.tcl))
+
+$(eval $(call stage_hash,tcu_top,3_pdn,2_floorplan,$(TOP_OPEN) $(TOP_DIR)/pdn_top.tcl))
+$(call flow_hash,tcu_top,3_pdn): $(TOP_RESULTS)/2_floorplan.odb
+$(eval $(call top_stage_run,3_pdn,$(TOP_DIR)/pdn_top.tcl))
+
+$(eval $(call stage_hash,tcu_top,4_scan,3_pdn,$(TOP_OPEN) flow/scripts/scan_replace.tcl))
+$(call flow_hash,tcu_top,4_scan): $(TOP_RESULTS)/3_pdn.odb
+$(eval $(call top_stage_run,4_scan,flow/scripts/scan_replace.tcl))
+
+$(eval $(call stage_hash,tcu_top,5_1_global,4_scan,$(TOP_OPEN) $(TOP_DIR)/place_top.tcl \
+    $(TOP_DIR)/regions_top.tcl $(TOP_DIR)/scan_top.tcl $(TOP_BLOCK_SLOW_LIBS) $(SDC_tcu_top)))
+$(call flow_hash,tcu_top,5_1_global): $(TOP_RESULTS)/4_scan.odb
+$(eval $(call top_stage_run,5_1_global,$(TOP_DIR)/place_top.tcl))
+
+$(eval $(call stage_hash,tcu_top,5_2_detail,5_1_global,$(TOP_OPEN) $(TOP_DIR)/detail_top.tcl \
+    $(TOP_DIR)/report_top.tcl flow/scripts/report.tcl))
+$(call flow_hash,tcu_top,5_2_detail): $(TOP_RESULTS)/5_1_global.odb
+$(eval $(call top_stage_run,5_2_detail,$(TOP_DIR)/detail_top.tcl))
+
+# The placed picture shows the partitions as their abstracts
+runs/tcu_top_placed.png: $(TOP_RESULTS)/5_2_detail.odb flow/scripts/picture.py
+	klayout -zz -r $(FLOW_SCRIPTS)/picture.py -rd width=900 -rd png=$@ \
+	    -rd def_file=$(TOP_RESULTS)/5_2_detail.def \
+	    -rd lef_files="$(strip $(FLOW_LEFS) $(abspath $(TOP_BLOCK_LEFS)))"
+
+.PHONY: synth-tcu_top floorplan-tcu_top place-tcu_top early-tcu_top clean-tcu_top
+synth-tcu_top: $(TOP_RESULTS)/1_2_yosys.v
+floorplan-tcu_top: $(TOP_RESULTS)/3_pdn.odb
+place-tcu_top: $(TOP_RESULTS)/5_2_detail.odb
+
+early-tcu_top: $(TOP_RESULTS)/5_2_detail.odb
+	signoff run signoff/tcu_top.toml --early $<
+
+clean-tcu_top:
+	rm -rf $(FLOW_BUILD)/tcu_top
