@@ -29,6 +29,7 @@ module tcu_pf_expander (
 
     localparam BLOCK_BITS  = 14;
     localparam ENTRY_BITS  = 4 * BLOCK_BITS + 32 + 3 + 1;
+    localparam LEAVES      = 32;
     localparam [2*BLOCK_BITS-1:0] LOW_ONE = 1;
 
     // -----------------------------------------------------------------------
@@ -71,8 +72,10 @@ module tcu_pf_expander (
     assign pending_fill       = pending_count - {1'b0, pending_take};
     assign pending_count_next = pending_count + {1'b0, pending_load} - {1'b0, pending_take};
 
-    assign head_from_record = pending_load & (pending_fill == 2'd0);
-    assign head_enable      = head_from_record | (pending_take & (pending_count == 2'd2));
+    // The head takes the tail only when both entries are full, so its data
+    // select does not wait for the walk's end-of-record decision.
+    assign head_from_record = pending_count != 2'd2;
+    assign head_enable      = (pending_load & (pending_fill == 2'd0)) | (pending_take & (pending_count == 2'd2));
     assign tail_enable      = pending_load & (pending_fill == 2'd1);
 
     wire head_gclk;
@@ -159,16 +162,12 @@ module tcu_pf_expander (
     wire [BLOCK_BITS-1:0]   y_low_equal;
     wire [BLOCK_BITS:1]     y_high_equal;
     wire [2*BLOCK_BITS-1:0] candidate;
-    wire [2*BLOCK_BITS-1:0] below;
-    wire [2*BLOCK_BITS-1:0] chosen;
-    wire [BLOCK_BITS-1:0]   x_corner;
-    wire [BLOCK_BITS-1:0]   y_corner;
-    wire [BLOCK_BITS-1:0]   x_reload;
-    wire [BLOCK_BITS-1:0]   y_reload;
-    wire [BLOCK_BITS-1:0]   x_keep;
-    wire [BLOCK_BITS-1:0]   y_keep;
-    wire [BLOCK_BITS-1:0]   x_set;
-    wire [BLOCK_BITS-1:0]   y_set;
+    wire [2*BLOCK_BITS:0]   below;
+    wire [2*LEAVES-2:0]     node_valid;
+    wire [2*LEAVES-2:0]     node_x_corner;
+    wire [2*LEAVES-2:0]     node_y_corner;
+    wire                    x_corner;
+    wire                    y_corner;
     wire [BLOCK_BITS-1:0]   step_x;
     wire [BLOCK_BITS-1:0]   step_y;
     wire                    has_next;
@@ -178,8 +177,8 @@ module tcu_pf_expander (
     assign y_low_differ  = block_y ^ box_y0;
     assign y_high_differ = block_y ^ box_y1;
 
-    // Every prefix compare, prefix OR and suffix OR is its own reduction,
-    // so none of them becomes a ripple chain in the one-cycle loop.
+    // Every prefix compare and prefix OR is its own reduction, so none of
+    // them becomes a ripple chain in the one-cycle loop.
 
     genvar bit_index;
     generate
@@ -190,7 +189,7 @@ module tcu_pf_expander (
             assign y_low_equal[bit_index]    = ~|(y_low_differ >> bit_index);
         end
 
-        // candidates and the lowest one
+        // candidates and the prefix OR below each
         for (bit_index = 0; bit_index < BLOCK_BITS; bit_index = bit_index + 1) begin : g_candidate
             assign candidate[2*bit_index]   = ~block_x[bit_index] & (~x_high_equal[bit_index+1] | box_x1[bit_index]);
             assign candidate[2*bit_index+1] = ~block_y[bit_index] & (~y_high_equal[bit_index+1] | box_y1[bit_index]);
@@ -200,25 +199,51 @@ module tcu_pf_expander (
             assign below[bit_index] = |(candidate & ((LOW_ONE << bit_index) - LOW_ONE));
         end
 
-        // Coordinate bits below the chosen bit restart at the box corner
-        // when the bits above still equal the corner's, else at zero.
+        // The other coordinate's lower bits restart at the box corner when
+        // its bits above the chosen bit still equal the corner's, else at
+        // zero. The lowest candidate's two corner flags are picked by a tree
+        // of 2:1 selects, in parallel with the prefix OR. Leaf p is node
+        // LEAVES-1+p, and node n has children 2n+1 (lower) and 2n+2.
+        for (bit_index = 0; bit_index < LEAVES; bit_index = bit_index + 1) begin : g_leaf
+            if (bit_index < 2 * BLOCK_BITS && bit_index % 2 == 1) begin : g_y_bit
+                assign node_valid[LEAVES-1+bit_index]    = candidate[bit_index];
+                assign node_x_corner[LEAVES-1+bit_index] = x_low_equal[(bit_index+1)/2];
+                assign node_y_corner[LEAVES-1+bit_index] = 1'b0;
+            end else if (bit_index < 2 * BLOCK_BITS) begin : g_x_bit
+                assign node_valid[LEAVES-1+bit_index]    = candidate[bit_index];
+                assign node_x_corner[LEAVES-1+bit_index] = 1'b0;
+                assign node_y_corner[LEAVES-1+bit_index] = y_low_equal[bit_index/2];
+            end else begin : g_pad
+                assign node_valid[LEAVES-1+bit_index]    = 1'b0;
+                assign node_x_corner[LEAVES-1+bit_index] = 1'b0;
+                assign node_y_corner[LEAVES-1+bit_index] = 1'b0;
+            end
+        end
+
+        for (bit_index = 0; bit_index < LEAVES - 1; bit_index = bit_index + 1) begin : g_node
+            assign node_valid[bit_index]    = node_valid[2*bit_index+1] | node_valid[2*bit_index+2];
+            assign node_x_corner[bit_index] = node_valid[2*bit_index+1] ? node_x_corner[2*bit_index+1] : node_x_corner[2*bit_index+2];
+            assign node_y_corner[bit_index] = node_valid[2*bit_index+1] ? node_y_corner[2*bit_index+1] : node_y_corner[2*bit_index+2];
+        end
+
+        // bits above the chosen one are kept, the chosen one is set
         for (bit_index = 0; bit_index < BLOCK_BITS; bit_index = bit_index + 1) begin : g_step
-            assign x_corner[bit_index] = chosen[2*bit_index+1] & x_low_equal[bit_index+1];
-            assign y_corner[bit_index] = chosen[2*bit_index] & y_low_equal[bit_index];
-            assign x_reload[bit_index] = |(x_corner >> bit_index);
-            assign y_reload[bit_index] = |(y_corner >> (bit_index + 1));
-            assign x_keep[bit_index]   = below[2*bit_index];
-            assign y_keep[bit_index]   = below[2*bit_index] | candidate[2*bit_index];
-            assign x_set[bit_index]    = chosen[2*bit_index];
-            assign y_set[bit_index]    = chosen[2*bit_index+1];
+            assign step_x[bit_index] = (below[2*bit_index] & block_x[bit_index])
+                                     | (candidate[2*bit_index] & ~below[2*bit_index])
+                                     | (~below[2*bit_index+1] & x_corner & box_x0[bit_index]);
+            assign step_y[bit_index] = (below[2*bit_index+1] & block_y[bit_index])
+                                     | (candidate[2*bit_index+1] & ~below[2*bit_index+1])
+                                     | (~below[2*bit_index+2] & y_corner & box_y0[bit_index]);
         end
     endgenerate
 
-    assign chosen   = candidate & ~below;
-    assign has_next = candidate != 0;
+    assign below[2*BLOCK_BITS] = node_valid[0];
+    assign x_corner            = node_x_corner[0];
+    assign y_corner            = node_y_corner[0];
 
-    assign step_x = (x_keep & block_x) | x_set | (x_reload & box_x0);
-    assign step_y = (y_keep & block_y) | y_set | (y_reload & box_y0);
+    // The box's largest code is morton(x1, y1), so the walk ends exactly
+    // there. This compare is shallower than any test of the candidates.
+    assign has_next = (x_high_differ != {BLOCK_BITS{1'b0}}) | (y_high_differ != {BLOCK_BITS{1'b0}});
 
     // -----------------------------------------------------------------------
     // Walk control
@@ -263,15 +288,31 @@ module tcu_pf_expander (
         end
     end
 
-    always @(posedge clk) begin
-        if (pending_take) begin
-            block_x     <= next_x0;
-            block_y     <= next_y0;
-            first_block <= next_new_tile;
-        end else if (advance) begin
+    // The walk registers load on every step and at each record start. Their
+    // data select is the next-block test alone, which keeps the queue room
+    // and the record buffer out of the loop's longest path.
+
+    wire walk_step;
+    wire walk_gclk;
+
+    assign walk_step = active & has_next;
+
+    tcu_clock_gate u_walk_gate (
+        .clk         (clk),
+        .enable      (advance | pending_take),
+        .test_enable (scan_en),
+        .gated_clk   (walk_gclk)
+    );
+
+    always @(posedge walk_gclk) begin
+        if (walk_step) begin
             block_x     <= step_x;
             block_y     <= step_y;
             first_block <= 1'b0;
+        end else begin
+            block_x     <= next_x0;
+            block_y     <= next_y0;
+            first_block <= next_new_tile;
         end
     end
 
@@ -298,7 +339,7 @@ module tcu_pf_expander (
     );
 
     always @(posedge line_gclk) begin
-        line_addr  <= box_base + {4'd0, morton};
+        line_addr  <= box_base + {{(32-2*BLOCK_BITS){1'b0}}, morton};
         line_tile  <= box_tile;
         line_first <= first_block;
     end

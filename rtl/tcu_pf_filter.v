@@ -2,9 +2,7 @@
 // tcu_pf_filter.v : repeat filter over the last eight lines
 // ---------------------------------------------------------------------------
 
-module tcu_pf_filter #(
-    parameter HISTORY = 8
-) (
+module tcu_pf_filter (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
@@ -14,19 +12,23 @@ module tcu_pf_filter #(
     input  wire [2:0]  line_tile,
     input  wire        line_first,
 
-    output wire [1:0]  queue_release,
+    output reg  [1:0]  queue_release,
 
     output reg         pass_valid,
     output reg  [31:0] pass_addr,
     output reg  [2:0]  pass_tile
 );
 
+    localparam HISTORY = 8;
+
     // -----------------------------------------------------------------------
     // Compare
     // -----------------------------------------------------------------------
 
     // The first line after a tile marker carries line_first and is compared
-    // against an empty history, which empties the filter at the marker.
+    // against an empty history, which empties the filter at the marker. A
+    // dropped line's queue slot is given back one cycle later, from a
+    // register, so the compare does not reach the queue counters.
 
     reg  [32*HISTORY-1:0] history;
     reg  [HISTORY-1:0]    history_valid;
@@ -44,7 +46,6 @@ module tcu_pf_filter #(
     assign repeated = (history_match != {HISTORY{1'b0}}) & ~line_first;
     assign pass     = line_valid & ~repeated;
 
-    assign queue_release = {line_valid & repeated & line_addr[1], line_valid & repeated & ~line_addr[1]};
 
     // -----------------------------------------------------------------------
     // History
@@ -69,8 +70,10 @@ module tcu_pf_filter #(
         if (!rst_n) begin
             history_valid <= {HISTORY{1'b0}};
             pass_valid    <= 1'b0;
+            queue_release <= 2'b00;
         end else begin
-            pass_valid <= pass;
+            pass_valid    <= pass;
+            queue_release <= {line_valid & repeated & line_addr[1], line_valid & repeated & ~line_addr[1]};
             if (pass && line_first) begin
                 history_valid <= {{HISTORY-1{1'b0}}, 1'b1};
             end else if (pass) begin

@@ -8,6 +8,7 @@ module tcu_pf_parser (
 
     input  wire         word_valid,
     input  wire [101:0] word_data,
+    input  wire         word_empty,
     output wire         word_pop,
 
     input  wire [1:0]   tiles_ahead,
@@ -33,22 +34,14 @@ module tcu_pf_parser (
     // -----------------------------------------------------------------------
 
     wire [1:0]  kind;
-    wire [15:0] texel_x0;
-    wire [15:0] texel_y0;
-    wire [15:0] texel_x1;
-    wire [15:0] texel_y1;
 
     assign kind            = word_data[1:0];
     assign record_level    = word_data[5:2];
     assign record_base     = word_data[37:6];
-    assign texel_x0        = word_data[53:38];
-    assign texel_y0        = word_data[69:54];
-    assign texel_x1        = word_data[85:70];
-    assign texel_y1        = word_data[101:86];
-    assign record_x0       = texel_x0[15:2];
-    assign record_y0       = texel_y0[15:2];
-    assign record_x1       = texel_x1[15:2];
-    assign record_y1       = texel_y1[15:2];
+    assign record_x0       = word_data[53:40];
+    assign record_y0       = word_data[69:56];
+    assign record_x1       = word_data[85:72];
+    assign record_y1       = word_data[101:88];
 
     // -----------------------------------------------------------------------
     // Tile window
@@ -81,22 +74,21 @@ module tcu_pf_parser (
 
     wire is_record;
     wire is_marker;
-    wire box_empty;
     wire record_skip;
     wire record_take;
     wire marker_take;
 
     assign is_record = word_valid & (kind == KIND_RECORD);
     assign is_marker = word_valid & (kind == KIND_MARKER);
-    assign box_empty = (texel_x1 < texel_x0) | (texel_y1 < texel_y0);
 
     // A record beyond the window stalls the parser. That happens only after
     // tiles_ahead was lowered while the parser was ahead.
-    assign record_skip  = is_record & (lead_negative | (lead_within & (prefetch_off | box_empty)));
-    assign record_valid = is_record & ~lead_negative & lead_within & ~prefetch_off & ~box_empty;
+    assign record_skip  = is_record & (lead_negative | (lead_within & (prefetch_off | word_empty)));
+    assign record_valid = is_record & ~lead_negative & lead_within & ~prefetch_off & ~word_empty;
     assign record_take  = record_valid & record_ready;
     assign marker_take  = is_marker & lead_below;
 
+    // configuration and reserved words are read and dropped
     assign word_pop = record_skip | record_take | marker_take | (word_valid & kind[1]);
 
     assign record_tile     = parse_tile;

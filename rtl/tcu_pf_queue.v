@@ -2,10 +2,7 @@
 // tcu_pf_queue.v : prefetch address queue control for two banks
 // ---------------------------------------------------------------------------
 
-module tcu_pf_queue #(
-    parameter WRITE_DEPTH = 4,
-    parameter READ_DEPTH  = 2
-) (
+module tcu_pf_queue (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
@@ -29,6 +26,8 @@ module tcu_pf_queue #(
 );
 
     localparam QUEUE_WORDS = 256;
+    localparam WRITE_DEPTH = 4;
+    localparam READ_DEPTH  = 2;
 
     // -----------------------------------------------------------------------
     // Space accounting
@@ -65,6 +64,9 @@ module tcu_pf_queue #(
     // Write buffer
     // -----------------------------------------------------------------------
 
+    // Entry 0 is the head. As in the staging read buffer, the data select of
+    // an entry depends on the registered count only.
+
     wire [WRITE_DEPTH*34-1:0] write_words;
     reg  [2:0]                write_count;
     wire                      write_pop;
@@ -99,7 +101,7 @@ module tcu_pf_queue #(
                 end
             end else begin : g_inner
                 always @(posedge write_gclk) begin
-                    if (from_push) begin
+                    if (write_count <= entry + 1) begin
                         word <= push_word;
                     end else begin
                         word <= write_words[(entry+1)*34 +: 34];
@@ -201,7 +203,7 @@ module tcu_pf_queue #(
                 end
             end else begin : g_inner
                 always @(posedge read_gclk) begin
-                    if (from_ram) begin
+                    if (read_count <= entry + 1) begin
                         word <= ram_rdata;
                     end else begin
                         word <= read_words[(entry+1)*34 +: 34];

@@ -2,10 +2,7 @@
 // tcu_pf_staging.v : parameter-list staging queue and read buffer
 // ---------------------------------------------------------------------------
 
-module tcu_pf_staging #(
-    parameter WORD_BITS   = 102,
-    parameter LAND_DEPTH  = 2
-) (
+module tcu_pf_staging (
     input  wire                 clk,
     input  wire                 rst_n,
     input  wire                 rst_port_n,
@@ -22,11 +19,14 @@ module tcu_pf_staging #(
     input  wire [255:0]         ram_rdata,
 
     output wire                 word_valid,
-    output wire [WORD_BITS-1:0] word_data,
+    output wire [101:0]         word_data,
+    output wire                 word_empty,
     input  wire                 word_pop
 );
 
     localparam STAGE_WORDS = 64;
+    localparam WORD_BITS   = 102;
+    localparam LAND_DEPTH  = 2;
 
     // -----------------------------------------------------------------------
     // Input register
@@ -56,10 +56,13 @@ module tcu_pf_staging #(
     // Macro arbitration
     // -----------------------------------------------------------------------
 
-    // ram_ce, ram_we and ram_addr describe the current cycle. The next
-    // cycle's operation is chosen from next-state values, so the macro pins
-    // are driven straight from flops. A write loses to a waiting read only
-    // right after another write, which keeps one write every other cycle.
+    // The next cycle's macro operation is chosen from registered state
+    // only, so neither pl_valid nor the parser's pop reaches the macro pins.
+    // A word is written in the cycle after it is taken, so writes come at
+    // most every other cycle and reads fill the cycles between. The read
+    // buffer is counted before this cycle's pop, which limits reads to one
+    // in two cycles, the rate at which the macro can both store and return
+    // a word anyway.
 
     reg  [5:0]  write_pointer;
     reg  [5:0]  read_pointer;
@@ -67,9 +70,9 @@ module tcu_pf_staging #(
     reg         read_landing;
     reg  [1:0]  land_count;
 
+    wire        writing;
     wire        input_valid_next;
     wire        land_credit;
-    wire        read_wanted;
     wire        write_next;
     wire        read_next;
     wire [6:0]  stored_next;
@@ -77,16 +80,16 @@ module tcu_pf_staging #(
     wire        land_push;
     wire        land_pop;
 
-    assign input_valid_next = accept | (input_valid & ~(ram_ce & ram_we));
+    assign writing          = ram_ce & ram_we;
+    assign input_valid_next = accept | (input_valid & ~writing);
 
     assign land_push       = read_landing;
     assign land_pop        = word_pop;
     assign land_count_next = land_count + {1'b0, land_push} - {1'b0, land_pop};
-    assign land_credit     = ({1'b0, land_count_next} + {2'b00, ram_ce & ~ram_we}) < LAND_DEPTH;
+    assign land_credit     = ({1'b0, land_count} + {2'b00, land_push} + {2'b00, ram_ce & ~ram_we}) < LAND_DEPTH;
 
-    assign read_wanted = (stored_words != 7'd0) & land_credit;
-    assign write_next  = input_valid_next & ~(read_wanted & ram_ce & ram_we);
-    assign read_next   = read_wanted & ~write_next;
+    assign write_next  = input_valid & ~writing;
+    assign read_next   = (stored_words != 7'd0) & land_credit & ~write_next;
     assign stored_next = stored_words + {6'd0, write_next} - {6'd0, read_next};
 
     always @(posedge clk) begin
@@ -132,22 +135,30 @@ module tcu_pf_staging #(
     // -----------------------------------------------------------------------
 
     // Macro read data is valid only in the cycle after the read, so it is
-    // captured here before the parser looks at it. Entry 0 is the head.
+    // captured here before any decode. Entry 0 is the head, and an entry's
+    // data select uses only the registered count, so the late pop reaches
+    // the clock gate alone. The empty-box test of a record (x1 < x0 or
+    // y1 < y0) is made on the read data and kept as an extra bit, to keep
+    // both compares out of the parser's load path.
 
-    wire [LAND_DEPTH*WORD_BITS-1:0] land_words;
-    wire [1:0]                      land_fill;
+    localparam ENTRY_BITS = WORD_BITS + 1;
 
-    assign land_fill = land_count - {1'b0, land_pop};
+    wire [ENTRY_BITS-1:0]            land_entry;
+    wire [LAND_DEPTH*ENTRY_BITS-1:0] land_words;
+    wire                             ram_box_empty;
+
+    assign ram_box_empty = (ram_rdata[85:70] < ram_rdata[53:38]) | (ram_rdata[101:86] < ram_rdata[69:54]);
+    assign land_entry    = {ram_box_empty, ram_rdata[WORD_BITS-1:0]};
 
     genvar entry;
     generate
         for (entry = 0; entry < LAND_DEPTH; entry = entry + 1) begin : g_land
-            reg  [WORD_BITS-1:0] word;
-            wire                 from_ram;
-            wire                 load;
-            wire                 land_gclk;
+            reg  [ENTRY_BITS-1:0] word;
+            wire                  from_ram;
+            wire                  load;
+            wire                  land_gclk;
 
-            assign from_ram = land_push & (land_fill == entry);
+            assign from_ram = land_push & ((land_count - {1'b0, land_pop}) == entry);
             assign load     = from_ram | (land_pop & (land_count > entry + 1));
 
             tcu_clock_gate u_land_gate (
@@ -159,19 +170,19 @@ module tcu_pf_staging #(
 
             if (entry == LAND_DEPTH - 1) begin : g_last
                 always @(posedge land_gclk) begin
-                    word <= ram_rdata[WORD_BITS-1:0];
+                    word <= land_entry;
                 end
             end else begin : g_inner
                 always @(posedge land_gclk) begin
-                    if (from_ram) begin
-                        word <= ram_rdata[WORD_BITS-1:0];
+                    if (land_count <= entry + 1) begin
+                        word <= land_entry;
                     end else begin
-                        word <= land_words[(entry+1)*WORD_BITS +: WORD_BITS];
+                        word <= land_words[(entry+1)*ENTRY_BITS +: ENTRY_BITS];
                     end
                 end
             end
 
-            assign land_words[entry*WORD_BITS +: WORD_BITS] = word;
+            assign land_words[entry*ENTRY_BITS +: ENTRY_BITS] = word;
         end
     endgenerate
 
@@ -185,6 +196,7 @@ module tcu_pf_staging #(
 
     assign word_valid = land_count != 2'd0;
     assign word_data  = land_words[WORD_BITS-1:0];
+    assign word_empty = land_words[WORD_BITS];
 
     // -----------------------------------------------------------------------
     // Checks

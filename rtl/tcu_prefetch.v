@@ -38,6 +38,23 @@ module tcu_prefetch (
     assign scan_out = 2'b00;
 
     // -----------------------------------------------------------------------
+    // Tile progress and configuration
+    // -----------------------------------------------------------------------
+
+    // Both arrive from top registers across half the strip, so they are
+    // registered once more before the window and done-tile logic. The
+    // partition therefore sees each change one cycle after the banks do.
+    // The copies follow the top's registers through reset.
+
+    reg [2:0] oldest_local;
+    reg [1:0] tiles_ahead_local;
+
+    always @(posedge clk) begin
+        oldest_local      <= oldest_tile;
+        tiles_ahead_local <= tiles_ahead;
+    end
+
+    // -----------------------------------------------------------------------
     // Staging
     // -----------------------------------------------------------------------
 
@@ -48,6 +65,7 @@ module tcu_prefetch (
     wire [255:0] staging_rdata;
     wire         word_valid;
     wire [101:0] word_data;
+    wire         word_empty;
     wire         word_pop;
 
     tcu_sram_64x256 u_staging (
@@ -74,6 +92,7 @@ module tcu_prefetch (
         .ram_rdata  (staging_rdata),
         .word_valid (word_valid),
         .word_data  (word_data),
+        .word_empty (word_empty),
         .word_pop   (word_pop)
     );
 
@@ -97,9 +116,10 @@ module tcu_prefetch (
         .rst_n           (rst_local_n),
         .word_valid      (word_valid),
         .word_data       (word_data),
+        .word_empty      (word_empty),
         .word_pop        (word_pop),
-        .tiles_ahead     (tiles_ahead),
-        .oldest_tile     (oldest_tile),
+        .tiles_ahead     (tiles_ahead_local),
+        .oldest_tile     (oldest_local),
         .record_valid    (record_valid),
         .record_ready    (record_ready),
         .record_level    (record_level),
@@ -251,7 +271,7 @@ module tcu_prefetch (
         .head_word    (head_word),
         .head_pop     (head_pop),
         .hold         (hold),
-        .oldest_tile  (oldest_tile),
+        .oldest_tile  (oldest_local),
         .pf_issue     (pf_issue),
         .pf_line_addr (pf_line_addr),
         .pf_tile      (pf_tile),

@@ -43,7 +43,7 @@ bench-size-1 bench-size-2 bench-size-3: bench-size-%: $(RTL_FILES) tb/tcu_tb.sv 
 	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	    -Wno-ZERODLY --timescale 1ns/1ps --x-initial unique --x-assign unique \
 	    -DTCU_FILL_LINES=$* -Irtl --Mdir $(BUILD)/bench/size$* -o bench \
-	    --top-module tcu_tb -j $(THREADS) -O1 \
+	    --top-module tcu_tb -j $(THREADS) -O1 --output-groups 4 --output-split-cfuncs 1000 \
 	    tb/models/tcu_cell_models.v rtl/models/*.v $(RTL_FILES) tb/tcu_tb.sv \
 	    > $(BUILD)/bench/size$*.log 2>&1
 	@status=0; \

@@ -1,0 +1,45 @@
+.. ---------------------------------------------------------------------------
+.. index.rst : table of the implementation runs
+.. ---------------------------------------------------------------------------
+
+==========================
+Saalfeld-TCU run table
+==========================
+
+1. Runs
+=======
+
+Each run that decided something has a record in this folder under its
+number. The table gives the stage it reached and its main figures. Timing is
+at SS (0.63 V, 100 C) with 5% OCV and 30 ps of setup uncertainty, from
+placement parasitics with ideal clocks unless the stage says otherwise.
+Hold is the worst hold slack with ideal clocks. A dash means that the stage
+did not produce the figure.
+
+===== ============ ================= ========= ========= ========= ========== ===== ============
+Run   Level        Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow   DRC   Cell area
+===== ============ ================= ========= ========= ========= ========== ===== ============
+001   tcu_bank     synthesis         \-        \-        \-        \-         \-    2,618.7 um2
+001   tcu_prefetch synthesis         \-        \-        \-        \-         \-    934.3 um2
+002   every level  outline derived   \-        \-        \-        \-         \-    \-
+003   tcu_prefetch grid (failed)     \-        \-        \-        \-         \-    \-
+004   tcu_prefetch detailed place    -33.5     -760      +10.2     \-         \-    56.6% util.
+005   tcu_bank     detailed place    +2.5      0.0       +9.3      \-         \-    55% util.
+006   tcu_prefetch checks on faults  \-        \-        \-        \-         \-    \-
+007   tcu_top      detailed place    -1.7      -1.7      +38.4     \-         \-    13,826 cells
+===== ============ ================= ========= ========= ========= ========== ===== ============
+
+The later placement of each partition, on the RTL that also registers the
+prefetch partition's tile inputs, gave the figures below. They come from
+``make place-tcu_bank`` and ``make place-tcu_prefetch`` on the commit that
+added the partitions' flow.
+
+============ ========== ========== ========= ============
+Level        WNS (ps)   TNS (ps)   Cells     Utilization
+============ ========== ========== ========= ============
+tcu_bank     +3.3       0          20,173    53.9%
+tcu_prefetch +116.8     0          6,401     56.0%
+============ ========== ========== ========= ============
+
+No run has reached the clock tree or global routing yet, so overflow and DRC
+counts do not exist.
