@@ -448,7 +448,22 @@ Each queue head is moved into a holding register for its bank when that
 bank's register is empty. A held prefetch whose tile is done is dropped
 without waiting. Otherwise it is issued to the bank's prefetch slot in the
 top, and held until ``pf_done``: on ``pf_retry`` it is issued again, else it
-is dropped. While ``hold`` is high nothing is issued.
+is dropped. A prefetch answered with a retry after its tile finished is
+dropped rather than issued again. While ``hold`` is high nothing is issued,
+but held prefetches of finished tiles are still dropped. ``pf_line_addr``
+and ``pf_tile`` are valid only in the cycle in which ``pf_issue`` is high.
+
+5.5 Rates and edge registers
+----------------------------
+
+The staging macro takes each word once and gives it back once through its
+single port, so the partition accepts at most one parameter-list word every
+two cycles. The expander emits one line address per cycle. ``oldest_tile``,
+``tiles_ahead``, ``hold``, ``pf_done`` and ``pf_retry`` are registered at the
+partition's edge, so the partition sees a tile change one cycle after the
+banks. When ``tiles_ahead`` is lowered below the parser's current lead, the
+parser stalls at its next marker rather than discarding records. A record
+with an empty box is dropped by the parser.
 
 6. Partition interfaces
 =======================
