@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# flow.mk : partition synthesis and placement stages
+# flow.mk : partition stages from synthesis to GDS
 # ---------------------------------------------------------------------------
 
 FLOW_BUILD   := $(BUILD)/flow
@@ -103,23 +103,52 @@ $(call stage_hash,$1,5_2_detail,5_1_global,$(STAGE_TCL) flow/scripts/detail_plac
     flow/scripts/report.tcl)
 $(call stage_run,$1,5_2_detail,5_1_global,detail_place.tcl)
 
-$(call stage_hash,$1,6_abstract,5_2_detail,flow/scripts/abstract.tcl)
-$(call flow_results,$1)/$1_%.lib: $(call flow_hash,$1,6_abstract) $(call flow_results,$1)/5_2_detail.odb
-	env ABSTRACT_CORNER=$$* ABSTRACT_STAGE=5_2_detail \
-	$(call orfs,$1) run RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$*
-
-$(call flow_results,$1)/$1.lef: $(call flow_results,$1)/$1_slow.lib
-
 $(FLOW_BUILD)/$1/$1_placed.png: $(call flow_results,$1)/5_2_detail.odb
 	klayout -zz -r $(FLOW_SCRIPTS)/picture.py -rd width=900 -rd png=$$@ \
 	    -rd def_file=$(call flow_results,$1)/5_2_detail.def \
 	    -rd lef_files="$$(strip $$(FLOW_LEFS) $(LEFS_$1))"
 
-.PHONY: synth-$1 floorplan-$1 place-$1 abstract-$1 clean-$1
+$(call stage_hash,$1,5_3_cts,5_2_detail,$(STAGE_TCL) flow/scripts/clock_tree.tcl \
+    flow/scripts/clock_arrival.tcl flow/scripts/timing_report.tcl)
+$(call stage_run,$1,5_3_cts,5_2_detail,clock_tree.tcl)
+
+$(call stage_hash,$1,5_4_grt,5_3_cts,$(STAGE_TCL) flow/scripts/global_route.tcl \
+    flow/scripts/clock_arrival.tcl flow/scripts/timing_report.tcl)
+$(call stage_run,$1,5_4_grt,5_3_cts,global_route.tcl)
+
+$(call stage_hash,$1,6_final,5_4_grt,$(STAGE_TCL) flow/scripts/detail_route.tcl \
+    flow/scripts/clock_arrival.tcl flow/scripts/timing_report.tcl)
+$(call stage_run,$1,6_final,5_4_grt,detail_route.tcl)
+
+# The flow's own stream-out merges the cells' GDS into the routed DEF. The
+# SRAMs have no GDS and stay empty cells.
+$(call flow_results,$1)/6_final.gds: $(call flow_results,$1)/6_final.odb
+	@rm -f $$@
+	$(call orfs,$1) do-gds
+	@test -f $$@
+
+# Views for the top, from the routed database, one corner per session
+$(call stage_hash,$1,6_abstract,6_final,flow/scripts/abstract.tcl)
+$(call flow_results,$1)/$1_%.lib: $(call flow_hash,$1,6_abstract) $(call flow_results,$1)/6_final.odb
+	env ABSTRACT_CORNER=$$* ABSTRACT_STAGE=6_final \
+	$(call orfs,$1) run RUN_SCRIPT=$(FLOW_SCRIPTS)/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$*
+
+$(call flow_results,$1)/$1.lef: $(call flow_results,$1)/$1_slow.lib
+
+runs/$1_routed.png: $(call flow_results,$1)/6_final.odb
+	klayout -zz -r $(FLOW_SCRIPTS)/picture.py -rd width=900 -rd png=$$@ \
+	    -rd def_file=$(call flow_results,$1)/6_final.def \
+	    -rd lef_files="$$(strip $$(FLOW_LEFS) $(LEFS_$1))"
+
+.PHONY: synth-$1 floorplan-$1 place-$1 cts-$1 route-$1 abstract-$1 signoff-$1 clean-$1
 synth-$1: $(call flow_results,$1)/1_synth.odb
 floorplan-$1: $(call flow_results,$1)/3_pdn.odb
 place-$1: $(FLOW_BUILD)/$1/$1_placed.png
+cts-$1: $(call flow_results,$1)/5_3_cts.odb
+route-$1: $(call flow_results,$1)/6_final.gds runs/$1_routed.png abstract-$1
 abstract-$1: $(foreach corner,slow fast typ,$(call flow_results,$1)/$1_$(corner).lib)
+signoff-$1: route-$1
+	$$(SIGNOFF) run signoff/$1.toml --out $(BUILD)/signoff/$1 -j $(FLOW_THREADS)
 clean-$1:
 	rm -rf $(FLOW_BUILD)/$1
 endef

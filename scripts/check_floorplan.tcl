@@ -84,6 +84,7 @@ if {$size(utilization) != $expected(utilization) || $size(growth) != $expected(g
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} { continue }
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set placed [expr {$cell_area / $core_area}]
@@ -168,6 +169,11 @@ foreach bterm [$block getBTerms] {
             if {$layer ni $expected(pin_layers)} {
                 fail "pin $name on $layer"
             }
+            if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+                || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+                fail "pin $name reaches outside the die"
+                incr misplaced
+            }
             if {[$box yMin] <= [$die yMin]} { set edge bottom }
             if {[$box yMax] >= [$die yMax]} { set edge top }
             if {[$box xMin] <= [$die xMin]} { set edge left }
@@ -200,8 +206,8 @@ if {$misplaced == 0} {
 # ---------------------------------------------------------------------------
 
 # Each chain is traced from its scan_in port through SI and QN to its
-# scan_out port. Buffers that port buffering or repair put into the chain
-# are followed.
+# scan_out port. Buffers and hold delay cells that port buffering or repair
+# put into the chain are followed.
 proc buffered_nets {net} {
     set found [list $net]
     set queue [list $net]
@@ -209,7 +215,7 @@ proc buffered_nets {net} {
         set queue [lassign $queue current]
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} { continue }
-            if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} { continue }
+            if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { continue }
             set out [[[$iterm getInst] findITerm Y] getNet]
             if {$out ne "NULL" && $out ni $found} {
                 lappend found $out

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# abstract.tcl : LEF and one corner's Liberty of a placed partition
+# abstract.tcl : LEF and one corner's Liberty of a routed partition
 # ---------------------------------------------------------------------------
 
 # One corner per session. With several corners loaded, every view gets the
@@ -15,10 +15,15 @@ read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_STAGE).odb
 
 # The constraints leave out set_driving_cell when TCU_ABSTRACT is 1,
 # because write_timing_model counts an input's driving cell into every arc.
+# The clock is propagated, so every arc of the view carries the
+# partition's own insertion delay.
 set ::env(TCU_ABSTRACT) 1
+set ::clock_tree_built 1
 read_sdc $::env(TCU_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 set name $::env(DESIGN_NAME)
 write_timing_model -library_name ${name}_$corner -cell_name $name \

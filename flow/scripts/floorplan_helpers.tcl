@@ -61,7 +61,9 @@ proc place_clock_pin {edge} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set x [expr {floor(([microns [$die xMax]] / 2.0 - 0.012) / 0.048) * 0.048 + 0.012}]
-    set y [expr {$edge eq "top" ? [microns [$die yMax]] : 0.0}]
+    # place_pin centres the shape on the location, so the centre is kept
+    # half a pin length inside the edge.
+    set y [expr {$edge eq "top" ? [microns [$die yMax]] - 0.144 : 0.144}]
     place_pin -pin_name clk -layer M5 -location [list [format %.3f $x] $y] -pin_size {0.024 0.288}
 }
 

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# picture.py : small layout picture of a placed partition
+# picture.py : small layout picture of a partition
 # ---------------------------------------------------------------------------
 
 import pya
@@ -16,7 +16,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 
-# Placement and supply layers only; signal wires do not exist yet
+# Every layer is shown, wiring included once the database is routed
 for layer in view.each_layer():
     name = layer.source_name if hasattr(layer, "source_name") else layer.name
     layer.visible = True

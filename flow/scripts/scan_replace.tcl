@@ -25,7 +25,9 @@ foreach inst [$block getInsts] {
         error "no scan twin for $master"
     }
 
-    set name [$inst getName]
+    set name   [$inst getName]
+    set group  [$inst getGroup]
+    set region [$inst getRegion]
     set nets {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -35,7 +37,11 @@ foreach inst [$block getInsts] {
     }
     odb::dbInst_destroy $inst
 
+    # A new instance belongs to no group or region, so a flop inside a
+    # fence is put back into it, or placement would move it out.
     set scan_inst [odb::dbInst_create $block $scan_master $name]
+    if {$group ne "NULL"} { $group addInst $scan_inst }
+    if {$region ne "NULL"} { $region addInst $scan_inst }
     foreach {pin net} $nets {
         [$scan_inst findITerm $pin] connect $net
     }

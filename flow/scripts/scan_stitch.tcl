@@ -6,13 +6,31 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-# One chain per scan_in bit of the level
-set chains 0
-while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
-    incr chains
+# A caller may name the chains (scan_chains, bit numbers of scan_in and
+# scan_out) and the flops they take (scan_flops). By default every scan_in
+# bit of the level gets a chain and every scan flop is stitched.
+if {![info exists scan_chains]} {
+    set scan_chains {}
+    while {[$block findBTerm "scan_in\[[llength $scan_chains]\]"] ne "NULL"} {
+        lappend scan_chains [llength $scan_chains]
+    }
 }
-if {$chains == 0} {
+if {[llength $scan_chains] == 0} {
     error "no scan_in ports"
+}
+foreach chain $scan_chains {
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        if {[$block findBTerm $port] eq "NULL"} {
+            error "chain $chain has no port $port"
+        }
+    }
+}
+set chains [llength $scan_chains]
+if {![info exists scan_flops]} {
+    set scan_flops {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^SDFH} [[$inst getMaster] getName]]} { lappend scan_flops $inst }
+    }
 }
 
 # ---------------------------------------------------------------------------
@@ -24,8 +42,7 @@ if {$chains == 0} {
 # lsort is stable, so sorting by position and then by band gives the walk.
 set band [expr {round(4.32 * $dbu)}]
 set keyed {}
-foreach inst [$block getInsts] {
-    if {![regexp {^SDFH} [[$inst getMaster] getName]]} { continue }
+foreach inst $scan_flops {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -35,6 +52,9 @@ foreach inst [$block getInsts] {
 set keyed [lsort -integer -index 1 $keyed]
 set keyed [lsort -integer -index 0 $keyed]
 set total [llength $keyed]
+if {$total < $chains} {
+    error "$total scan flops for $chains chains"
+}
 
 # ---------------------------------------------------------------------------
 # Stitch
@@ -67,9 +87,9 @@ proc distance {inst box} {
 
 set buffer_master [$db findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]]
 set lengths {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last  [expr {($chain + 1) * $total / $chains - 1}]
+foreach chain $scan_chains index [lsearch -all $scan_chains *] {
+    set first [expr {$index * $total / $chains}]
+    set last  [expr {($index + 1) * $total / $chains - 1}]
 
     # Each chain ends at whichever of its two ends lies nearer its scan_out
     # pin, which keeps the path to the port short.
@@ -114,4 +134,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 global_connect
-puts "scan_stitch: $chains chains of [join $lengths {, }] flops"
+puts "scan_stitch: chains $scan_chains of [join $lengths {, }] flops"

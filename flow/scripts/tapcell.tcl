@@ -18,6 +18,11 @@ foreach inst $macros {
     set halo_y [expr {min($halo_y, [$halo yMin], [$halo yMax])}]
 }
 
+# Without halos no row is cut
+if {$macros eq {}} {
+    set halo_y 0
+}
+
 tapcell -distance 25 \
     -tapcell_master $::env(TAP_CELL_NAME) \
     -endcap_master $::env(TAP_CELL_NAME) \

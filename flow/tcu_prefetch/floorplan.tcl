@@ -26,12 +26,14 @@ place_macro -macro_name $staging -location [list $core_left $staging_y] -orienta
 
 # Queue 0 serves banks 0 and 1, queue 1 banks 2 and 3, so both feed both
 # ends of the strip. They stand back to back near the east end: queue 0
-# faces the expander and filter to the west, queue 1 faces a short east
-# region holding its read side. Centring them leaves a wiring band above
-# and below for the writes to queue 1 and the issue outputs that cross.
+# faces the expander and filter to the west, queue 1 faces an east region
+# holding its read side. Centring them leaves a wiring band above and below
+# for the writes to queue 1 and the issue outputs that cross. With a 20 um
+# east region, global routing overflowed in the band under the west corner
+# of queue 0, so the region is 30 um wide.
 set queue_width  8.93
 set queue_height 42.00
-set east_region  20.0
+set east_region  30.0
 set back_gap     2.16
 set queues  [macros_of fakeram7_256x34]
 set queue_y [on_grid [expr {($core_bottom + $core_top - $queue_height) / 2.0}] 0.048]

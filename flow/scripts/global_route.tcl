@@ -1,0 +1,65 @@
+# ---------------------------------------------------------------------------
+# global_route.tcl : global route, repair on routed estimates
+# ---------------------------------------------------------------------------
+
+set flow_corners {slow fast}
+set clock_tree_built 1
+source $::env(TCU_FLOW_SCRIPTS)/open.tcl
+source $::env(TCU_FLOW_SCRIPTS)/checks.tcl
+open_stage 5_3_cts.odb
+set_wire_rc -clock -layer M5
+
+# ---------------------------------------------------------------------------
+# Route
+# ---------------------------------------------------------------------------
+
+# Signals on M2 to M5 (M1 only inside the cells), the clock on M4 and M5.
+# The router stops with an error on overflow that it cannot resolve.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# M2 and M3 carry most of the local wiring and keep the platform's 25% in
+# reserve for detailed routing. M4 and M5 are lightly used, except for the
+# horizontal M4 bands that pass above and below the prefetch queue macros,
+# where the full reserve left the router one track short, so they keep 10%.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M5 0.10
+
+pin_access
+global_route -congestion_iterations 50 \
+    -congestion_report_file $::env(REPORTS_DIR)/5_4_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+set report_stage 5_4_grt_before_repair
+source $::env(TCU_FLOW_SCRIPTS)/timing_report.tcl
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+set hold_margin 5
+global_route -start_incremental
+repair_design
+
+# repair_design leaves scan_en alone while the functional case analysis
+# holds it at 0, which left 1,800 scan enables on one port buffer. The
+# case is lifted for one more electrical repair, which buffers the net and
+# times nothing.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
+set_dont_use [get_lib_cells */HB*]
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_congestion_repair.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+
+check_supplies legal
+check_constraints
+save_stage 5_4_grt.odb
+
+set report_stage 5_4_grt
+source $::env(TCU_FLOW_SCRIPTS)/timing_report.tcl
