@@ -27,7 +27,17 @@ Run   Level        Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow   DR
 005   tcu_bank     detailed place    +2.5      0.0       +9.3      \-         \-    55% util.
 006   tcu_prefetch checks on faults  \-        \-        \-        \-         \-    \-
 007   tcu_top      detailed place    -1.7      -1.7      +38.4     \-         \-    13,826 cells
+008   tcu_bank     clock tree        +2.3      0         +4.2 FF   \-         \-    \-
+008   tcu_prefetch clock tree        +28.6     0         +2.9 SS   \-         \-    \-
+009   tcu_prefetch routed, GDS       +14.8     0         -3.8 FF   0          0     60% util.
+010   tcu_bank     global route      \-        \-        \-        43,208     \-    \-
 ===== ============ ================= ========= ========= ========= ========== ===== ============
+
+From run 008 on, hold is propagated-clock hold at the corner named, and the
+routed figures of run 009 use extracted parasitics. Run 009 is also the
+first full sign-off run of a level (``make signoff-tcu_prefetch``), which
+failed on hold at FF, clock-pin slew at TT, the gate-level simulation and the
+missing record; DRC, LVS, routing and IR drop (0.23%) passed.
 
 The later placement of each partition, on the RTL that also registers the
 prefetch partition's tile inputs, gave the figures below. They come from
@@ -41,5 +51,7 @@ tcu_bank     +3.3       0          20,173    53.9%
 tcu_prefetch +116.8     0          6,401     56.0%
 ============ ========== ========== ========= ============
 
-No run has reached the clock tree or global routing yet, so overflow and DRC
-counts do not exist.
+The bank's global route overflows because each 256-bit fill-beat register
+feeds both pairs of data macros, and the floorplan has no horizontal passage
+across the macros (run 010). It needs the fill buffer split by beat in the
+RTL, or a routing channel in the floorplan.

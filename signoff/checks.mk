@@ -5,8 +5,8 @@
 SIGNOFF        ?= signoff
 SIGNOFF_LEVELS := tcu_bank tcu_prefetch tcu_top
 
-# Mutants join the landing checks with CI_MUTANTS=1.
-CI_MUTANTS ?= 0
+# Mutants are part of the landing checks; CI_MUTANTS=0 leaves them out.
+CI_MUTANTS ?= 1
 comma      := ,
 CI_CHECKS  := lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 
@@ -18,13 +18,17 @@ CI_SIGNOFF := $(addprefix ci-signoff-,$(SIGNOFF_LEVELS))
 
 .PHONY: ci ci-lock $(CI_SIGNOFF)
 
-ci: ci-lock $(CI_SIGNOFF) bench-sizes ci-place early
+ci: ci-lock $(CI_SIGNOFF) bench-sizes check-model ci-place early
 
 ci-lock:
 	$(SIGNOFF) lock
 
+# One core per run: with several, the mutant runs now and then failed to
+# start a bench script that was still open for writing (Text file busy).
+SIGNOFF_JOBS ?= 1
+
 $(CI_SIGNOFF): ci-signoff-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS)
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS)
 
 # ---------------------------------------------------------------------------
 # Early sign-off
