@@ -73,7 +73,7 @@ The return has no ready. Integration rule: the shader must reserve a return
 slot for an ID before it issues a request with that ID, and must not reuse an
 ID on a port until its return has been seen. Returns of one port may come back
 in any order and are matched by ID. A lookup that hits with no conflict
-returns in cycle 9 when it was accepted in cycle 0 (hit latency 9 cycles); a
+returns in cycle 10 when it was accepted in cycle 0 (hit latency 10 cycles); a
 lookup that waits for a bank, a miss or a replay returns later. Every accepted
 request returns exactly once, unless a reset intervenes.
 

@@ -39,7 +39,10 @@ allocation wakes every RETRY entry in the same step. This bounds the retry
 wake-up as the hardware does, where the entry is woken at the end of that
 cycle.
 
-``formal/tcu_bank_pipeline.m`` is the cycle model. One rule is the clock
+``formal/tcu_bank_pipeline.m`` is the cycle model. Its B3 stands for the
+bank's B3 and B4 together: the texel candidate registers of B3 delay a
+return by one cycle and hold no state that the model checks, so the model
+keeps one return stage. One rule is the clock
 edge and advances the grant register, B0, B1, B2 and B3 together with every
 bank and top register: the replay offer and ``replay_ack``, the miss offer
 and ``miss_ack``, the ``l2_req`` register, the fill register,

@@ -61,14 +61,18 @@ Edge  Level   Stage
               compare, set state and the outcome all in cycle 5
 6     bank    data macros capture {way, set} (B2); a fill-buffer serve reads
               the fill buffer instead
-7     bank    texel select register (B3)
-8     top     return station, at the bank's end
-9     top     return crossbar and port output register; ``texP_rsp_valid``
-              is high in cycle 9
+7     bank    texel candidate registers, one set in each data channel (B3)
+8     bank    texel select register (B4)
+9     top     return station, at the bank's end
+10    top     return crossbar and port output register; ``texP_rsp_valid``
+              is high in cycle 10
 ===== ======= ==============================================================
 
-Every conflict-free hit therefore takes 9 cycles, against the limit of 11. The
-two spare cycles are kept for a second station if a strip crossing does not
+Every conflict-free hit therefore takes 10 cycles, against the limit of 11.
+The texel select takes two bank stages because the path from a data macro
+through its channel's word select to the texel register under the macros
+missed the clock by about 257 ps at global route in one cycle (run 015). The
+one spare cycle is kept for a second station if a strip crossing does not
 close in one cycle.
 
 2.1 Request station and grant
@@ -149,7 +153,7 @@ beat 1 macros 2 and 3.
 -------------------------
 
 The grant register delivers one operation per cycle: a demand, a replay, a
-prefetch or a fill write. The stages are named B0 to B3.
+prefetch or a fill write. The stages are named B0 to B4.
 
 ===== ===== ====================================================================
 Stage Cycle Work
@@ -161,8 +165,10 @@ B1    5     tag compare and way select; fill-buffer compare; set state read;
             outcome decided; data macro address driven; tag and data writes of a
             fill write; set state, fill-buffer and queue updates registered
 B2    6     data macro read, or fill-buffer read for a fill-buffer serve;
-            four 16:1 word selects
-B3    7     texel select register drives the return
+            in each data channel four 8:1 word selects among its two
+            quarters, registered in the channel
+B3    7     final 2:1 select of each texel between the two channels
+B4    8     texel select register drives the return
 ===== ===== ====================================================================
 
 The fill-buffer compare and the set state read are made in B1 on registered
@@ -302,9 +308,9 @@ because a prefetch spends only three cycles between its grant and B1.
 4.1 Return path
 ---------------
 
-The B3 register of each bank feeds a return station at the bank's end
-(edge 8). In cycle 8 the return crosses the strip, and the port output
-register (edge 9) takes the one return addressed to it. An assertion in the
+The B4 register of each bank feeds a return station at the bank's end
+(edge 9). In cycle 9 the return crosses the strip, and the port output
+register (edge 10) takes the one return addressed to it. An assertion in the
 crossbar flags two returns for one port in one cycle.
 
 4.2 Misses
@@ -358,7 +364,7 @@ sequence:
 #. ``texP_req_ready`` and ``plist_ready`` go low, and prefetch grants stop.
 #. The top waits until every skid buffer, station, replay slot and grant
    register is empty and every bank has reported ``idle`` (no fill-buffer
-   line in use, an empty park queue, no operation in B0 to B3, no offer) for
+   line in use, an empty park queue, no operation in B0 to B4, no offer) for
    four consecutive cycles.
 #. One ``invalidate`` pulse clears every valid bit and pin tag.
 #. The ready outputs are released in the next cycle.
@@ -494,7 +500,7 @@ req_words           in  16    word indices of a demand, index *k* at [4k+3:4k]
 req_line_addr       in  30    line address [31:2] of a demand or prefetch
 req_entry           in  4     park-queue entry of a replay
 req_tile            in  3     tile of a prefetch
-rsp_valid           out 1     B3 register: a return
+rsp_valid           out 1     B4 register: a return
 rsp_port            out 2     its port
 rsp_id              out 8     its ID
 rsp_texels          out 128   texel *k* at [32k+31:32k]

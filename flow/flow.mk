@@ -6,6 +6,12 @@ FLOW_BUILD   := $(BUILD)/flow
 FLOW_SCRIPTS := $(ROOT)/flow/scripts
 FLOW_THREADS ?= 4
 
+# Detailed routing depends on the thread count, so each level pins its own.
+# The bank, the largest partition, routes on eight.
+FLOW_THREADS_tcu_bank     ?= 8
+FLOW_THREADS_tcu_prefetch ?= $(FLOW_THREADS)
+FLOW_THREADS_tcu_top      ?= $(FLOW_THREADS)
+
 # Further sign-off options, such as --record
 SIGNOFF_ARGS ?=
 
@@ -49,7 +55,7 @@ define orfs
 	    TCU_LEVEL_DIR=$(ROOT)/flow/$1 TCU_FLOW_SCRIPTS=$(FLOW_SCRIPTS) \
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(ROOT)/flow/$1/config.mk WORK_HOME=$(FLOW_BUILD)/$1 \
-	    NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	    NUM_CORES=$(FLOW_THREADS_$1) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 endef
 
 # A stage reruns only when the content of its inputs changes. Each stage

@@ -96,7 +96,10 @@ $(eval $(call stage_hash,tcu_top,5_3_cts,5_2_detail,$(TOP_CLOCK) $(TOP_DIR)/cloc
 $(call flow_hash,tcu_top,5_3_cts): $(TOP_RESULTS)/5_2_detail.odb
 $(eval $(call top_stage_run,5_3_cts,$(TOP_DIR)/clock_top.tcl))
 
-$(eval $(call stage_hash,tcu_top,5_4_grt,5_3_cts,$(TOP_CLOCK) $(TOP_DIR)/route_top.tcl))
+# The partitions' M5 obstructions, laid as routing blockages by the route stage
+TOP_BLOCK_M5 := $(TOP_BLOCK_LEFS:.lef=_m5_obs.txt)
+
+$(eval $(call stage_hash,tcu_top,5_4_grt,5_3_cts,$(TOP_CLOCK) $(TOP_DIR)/route_top.tcl $(TOP_BLOCK_M5)))
 $(call flow_hash,tcu_top,5_4_grt): $(TOP_RESULTS)/5_3_cts.odb
 $(eval $(call top_stage_run,5_4_grt,$(TOP_DIR)/route_top.tcl))
 

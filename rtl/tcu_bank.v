@@ -562,7 +562,7 @@ module tcu_bank (
     );
 
     // -----------------------------------------------------------------------
-    // B2: data or fill-buffer read, texel select
+    // B2: data or fill-buffer read, channel pre-selects
     // -----------------------------------------------------------------------
 
     always @(posedge clk) begin
@@ -583,14 +583,36 @@ module tcu_bank (
 
     assign line_data = b2_buffer ? serve_data : {data_rdata3, data_rdata2, data_rdata1, data_rdata0};
 
+    // The channel pre-selects are registered at the end of B2, and the final
+    // select is made in B3.
     tcu_bank_texel_select u_texel_select (
+        .clk       (clk),
+        .enable    (b2_valid),
         .line_data (line_data),
         .words     (b2_words),
         .texels    (texels)
     );
 
     // -----------------------------------------------------------------------
-    // B3 and status outputs
+    // B3: final texel select
+    // -----------------------------------------------------------------------
+
+    reg          b3_valid;
+    reg  [1:0]   b3_port;
+    reg  [7:0]   b3_id;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            b3_valid <= 1'b0;
+        end else begin
+            b3_valid <= b2_valid;
+        end
+        b3_port <= b2_port;
+        b3_id <= b2_id;
+    end
+
+    // -----------------------------------------------------------------------
+    // B4 and status outputs
     // -----------------------------------------------------------------------
 
     always @(posedge clk) begin
@@ -601,14 +623,14 @@ module tcu_bank (
             pf_retry <= 1'b0;
             idle <= 1'b0;
         end else begin
-            rsp_valid <= b2_valid;
+            rsp_valid <= b3_valid;
             credit_return <= b1_lookup && served;
             pf_done <= b1_prefetch;
             pf_retry <= b1_prefetch && prefetch_miss && !free_found;
-            idle <= buffer_free && queue_empty && !b0_valid && !b1_valid && !b2_valid && !rsp_valid && !replay_valid && !miss_valid;
+            idle <= buffer_free && queue_empty && !b0_valid && !b1_valid && !b2_valid && !b3_valid && !rsp_valid && !replay_valid && !miss_valid;
         end
-        rsp_port <= b2_port;
-        rsp_id <= b2_id;
+        rsp_port <= b3_port;
+        rsp_id <= b3_id;
         rsp_texels <= texels;
     end
 

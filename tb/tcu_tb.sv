@@ -8,7 +8,7 @@ module tcu_tb;
 
     localparam int FILL_LINES = `TCU_FILL_LINES;
     localparam int PARK_DEPTH = `TCU_PARK_DEPTH;
-    localparam int HIT_LATENCY = 9;
+    localparam int HIT_LATENCY = 10;
     localparam int REQUEST_AGE_LIMIT = 20000;
     localparam int RACE_RETURN_LIMIT = 60;
     localparam int RETRY_HOLD_LATENCY = 200;
@@ -1380,6 +1380,8 @@ module tcu_tb;
     // -----------------------------------------------------------------------
 
     task automatic test_dr3_dr5();
+        test_reset_sweep();
+
         // three pinned ways leave one way for two misses
         set_l2(6, 4, 1, 1'b0, 100);
         for (int way = 0; way < 3; way++) begin
@@ -1492,6 +1494,22 @@ module tcu_tb;
         foreach (tags[index]) begin
             sweep_sets(SWEEP_HIT, tags[index]);
         end
+    endtask
+
+    // Straight after the run's reset every set must take four lines, each
+    // requested from L2 once and then hit. The invalidate empties the array
+    // again for the steps that follow.
+    task automatic test_reset_sweep();
+        localparam int FRESH = 24'h0F00;
+        set_l2(4, 4, 1, 1'b0, 100);
+        for (int way = 0; way < 4; way++) begin
+            sweep_sets(SWEEP_MISS, FRESH + way);
+        end
+        sweep_hits('{FRESH, FRESH + 1, FRESH + 2, FRESH + 3});
+        for (int tag = FRESH; tag < FRESH + 4; tag++) begin
+            sweep_sets(SWEEP_COUNT, tag, 1);
+        end
+        invalidate_all();
     endtask
 
     // Only sequences in which the pseudo-LRU victim equals the true LRU

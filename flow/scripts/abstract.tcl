@@ -28,6 +28,57 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set name $::env(DESIGN_NAME)
 write_timing_model -library_name ${name}_$corner -cell_name $name \
     $::env(RESULTS_DIR)/${name}_$corner.lib
+
+# ---------------------------------------------------------------------------
+# LEF
+# ---------------------------------------------------------------------------
+
+# The LEF is written once, with the slow view.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
+    # The abstract obstructs every routing layer that the partition uses, M1
+    # to M5. Over a block whose abstract obstructs M5, the top's global router
+    # counted only 4 of the 9 M6 tracks, and the top's route did not converge;
+    # with the M5 obstruction laid as a top routing blockage instead, it did
+    # (run 016). The M5 rectangles are therefore taken out of the LEF and
+    # written, in the partition's own coordinates, to a list of their own,
+    # from which the top lays its blockages. Any other shape under M5 stops
+    # the stage.
+    set lef_path $::env(RESULTS_DIR)/$name.lef
+    write_abstract_lef -bloat_occupied_layers $lef_path.full
+
+    set in  [open $lef_path.full r]
+    set out [open $lef_path w]
+    set m5  [open $::env(RESULTS_DIR)/${name}_m5_obs.txt w]
+    puts $m5 "# M5 obstruction of $name, taken from its abstract by abstract.tcl: x0 y0 x1 y1 in um"
+    set in_obs 0
+    set layer ""
+    set moved 0
+    while {[gets $in line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        if {[lindex $words 0] eq "OBS"} {
+            set in_obs 1
+        } elseif {$in_obs && [lindex $words 0] eq "END"} {
+            set in_obs 0
+            set layer ""
+        } elseif {$in_obs && [lindex $words 0] eq "LAYER"} {
+            set layer [lindex $words 1]
+            if {$layer eq "M5"} { continue }
+        } elseif {$in_obs && $layer eq "M5"} {
+            if {[lindex $words 0] ne "RECT" || [llength $words] != 6 || [lindex $words end] ne ";"} {
+                error "abstract: cannot read this M5 obstruction line: $line"
+            }
+            puts $m5 [join [lrange $words 1 4] " "]
+            incr moved
+            continue
+        }
+        puts $out $line
+    }
+    close $in
+    close $out
+    close $m5
+    file delete $lef_path.full
+    if {$moved == 0} {
+        error "abstract: the LEF of $name has no M5 obstruction to move"
+    }
+    puts "abstract: $moved M5 obstruction rectangles moved to ${name}_m5_obs.txt"
 }

@@ -15,6 +15,15 @@ estimate_parasitics -placement
 
 buffer_ports -inputs -outputs
 repair_design
+
+# repair_design leaves scan_en alone while the functional case analysis
+# holds it at 0. Buffered only after global route, its 333 buffers moved
+# the bank's cells enough that the incremental global route did not end in
+# 35 minutes (run 015), so the case is lifted here for one more electrical
+# repair, which buffers the net and times nothing.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 
 # ---------------------------------------------------------------------------

@@ -9,7 +9,10 @@
 global size
 
 set size(utilization)  0.56
-set size(growth)       1.16
+# Cell area from synthesis to routing: the prefetch partition's routed
+# cells came to 1.35 times its synthesized area (run 017), and the bank's
+# to 1.30 times at its clock tree (run 018), so both are sized for 1.35.
+set size(growth)       1.35
 set size(aspect)       1.5
 set size(core_margin)  1.08
 
@@ -24,9 +27,9 @@ set size(channel)      4.32
 # ---------------------------------------------------------------------------
 
 # Standard-cell area of each level's synthesis (bank: the RTL with the
-# texel pre-select split by data channel; prefetch: its first synthesis,
-# which its placement at 56.0% confirmed)
-set size(bank_cells)       2470.6
+# texel candidates registered in each data channel, run 018; prefetch: its
+# first synthesis)
+set size(bank_cells)       2640.0
 set size(prefetch_cells)   934.3
 
 set size(bank_macros)      [expr {4 * 16.72 * 84.00 + 4 * 14.63 * 6.00}]
@@ -58,9 +61,11 @@ set size(prefetch_width)  [size_width prefetch_core_area $size(prefetch_height)]
 set size(strip_height)    $size(prefetch_height)
 
 # Bank: the 84 um data macros set the least height, with a band of at least
-# 6 um under them for the texel merge and the fill data. Above that the
-# height is the one that brings the die closest to the aspect target.
-set size(bank_min_height) [size_snap [expr {84.0 + 6.0 + 2 * $size(core_margin)}] $size(grid_y)]
+# 10 um under them for the texel merge. The 256 texel wires that cross it
+# under the macros overflowed a band of 6.7 um at global route (run 018).
+# Above that the height is the one that brings the die closest to the
+# aspect target.
+set size(bank_min_height) [size_snap [expr {84.0 + 10.0 + 2 * $size(core_margin)}] $size(grid_y)]
 set best ""
 for {set height $size(bank_min_height)} {$height < 160.0} {set height [format %.3f [expr {$height + $size(grid_y)}]]} {
     set width [size_width bank_core_area $height]

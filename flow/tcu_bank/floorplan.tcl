@@ -96,6 +96,16 @@ proc fill_data_channel {name} {
     return ""
 }
 
+# The registers of each channel's pre-selected texels (end of B2) stay in
+# their channel, next to the data macros that drive them.
+proc texel_channel {name} {
+    set name [string map {\\ ""} $name]
+    if {[regexp {^u_texel_select\.(even|odd)_q\[} $name -> channel]} {
+        return $channel
+    }
+    return ""
+}
+
 proc is_sequential {inst} {
     return [expr {[[$inst getMaster] isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]}]
 }
@@ -115,31 +125,44 @@ foreach q {0 1 2 3} name $data_macros {
     lappend queue [list [$block findInst $name] [expr {$q % 2 == 0 ? "even" : "odd"}]]
 }
 
-# Combinational fan-out of each channel's sources, up to the next register
-set reached(even) [dict create]
-set reached(odd)  [dict create]
-while {[llength $queue] > 0} {
-    lassign [lindex $queue end] inst channel
-    set queue [lrange $queue 0 end-1]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
-        foreach sink [[$iterm getNet] getITerms] {
-            set sink_inst [$sink getInst]
-            if {[is_sequential $sink_inst] || [dict exists $reached($channel) $sink_inst]} { continue }
-            dict set reached($channel) $sink_inst 1
-            lappend queue [list $sink_inst $channel]
+# Combinational fan-out of each (instance, channel) in a queue, up to the
+# next register, as one dictionary of instances for each channel
+proc fan_out_cones {queue} {
+    set reached(even) [dict create]
+    set reached(odd)  [dict create]
+    while {[llength $queue] > 0} {
+        lassign [lindex $queue end] inst channel
+        set queue [lrange $queue 0 end-1]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+            foreach sink [[$iterm getNet] getITerms] {
+                set sink_inst [$sink getInst]
+                if {[is_sequential $sink_inst] || [dict exists $reached($channel) $sink_inst]} { continue }
+                dict set reached($channel) $sink_inst 1
+                lappend queue [list $sink_inst $channel]
+            }
         }
     }
+    return [list $reached(even) $reached(odd)]
 }
+
+# Each channel's sources: its fill-buffer half and its data macros; their
+# cones end at the channel's texel registers.
+lassign [fan_out_cones $queue] reached(even) reached(odd)
 foreach channel {even odd} other {odd even} {
     foreach inst [dict keys $reached($channel)] {
         if {![dict exists $reached($other) $inst]} { lappend members($channel) $inst }
     }
 }
+set texel_queue {}
+foreach inst [$block getInsts] {
+    set channel [texel_channel [$inst getName]]
+    if {$channel ne ""} {
+        lappend members($channel) $inst
+        lappend texel_queue [list $inst $channel]
+    }
+}
 
-# The final texel select, which both channels drive, and the texel output
-# register go to the band under the macros between the channels, above the
-# texel pins.
 # ---------------------------------------------------------------------------
 # Clock gates by channel
 # ---------------------------------------------------------------------------
@@ -190,12 +213,21 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates copied for the odd channel: $gate_copies"
 
+# The band takes the final select (B3), which both channels' texel
+# registers drive, its select bits and the texel output register.
+lassign [fan_out_cones $texel_queue] band_even band_odd
 set members(band) {}
-foreach inst [dict keys $reached(even)] {
-    if {[dict exists $reached(odd) $inst]} { lappend members(band) $inst }
+foreach inst [dict keys $band_even] {
+    if {[dict exists $band_odd $inst]} { lappend members(band) $inst }
 }
 foreach inst [$block getInsts] {
-    if {[string match {rsp_texels*} [$inst getName]]} { lappend members(band) $inst }
+    set name [string map {\\ ""} [$inst getName]]
+    if {[string match {rsp_texels*} $name] || [string match {u_texel_select.odd_select_q*} $name]} {
+        lappend members(band) $inst
+    }
+}
+if {[llength $members(band)] < 256} {
+    error "the band holds [llength $members(band)] cells, fewer than the texel register and its select"
 }
 set channel_box(band) [list [expr {$slot_x(1) + [microns $halo_x]}] $core_bottom \
     [expr {$slot_x(2) + $data_width - [microns $halo_x]}] [expr {$data_y - [microns $halo_y]}]]

@@ -39,9 +39,12 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/5_5_antennas.rpt] > 0} {
     check_antennas -report_file $::env(REPORTS_DIR)/5_5_antennas.rpt
 }
 
+# Violations that the router leaves are reported here and kept in the
+# database, so that the level still reaches its GDS and sign-off, whose
+# routing and DRC checks judge them.
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
-    error "$violations routing violations remain"
+    puts "warning: $violations routing violations remain, listed in 5_5_route_drc.rpt"
 }
 if {![design_is_routed]} {
     error "some nets are not routed"

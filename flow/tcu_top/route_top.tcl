@@ -31,7 +31,58 @@ set dbu   [$block getDbUnitsPerMicron]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock M6-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.10
+set_global_routing_layer_adjustment M4-M7 0.0
+
+# The partitions' abstracts obstruct M1 to M4; their M5 obstruction, kept
+# in a list beside each LEF, is laid here as a routing blockage over every
+# instance, turned with it. With the obstruction in the abstract, the
+# router counted only 4 of 9 M6 tracks above it and did not converge in
+# 30 rounds; with the blockage and no M4 to M7 reserve it converged in 17
+# (run 016).
+set m5 [$tech findLayer M5]
+set m5_blockages 0
+foreach lef $::env(TOP_BLOCK_LEFS) {
+    set master_name [file rootname [file tail $lef]]
+    set list_path [file rootname $lef]_m5_obs.txt
+    if {![file exists $list_path]} {
+        error "no M5 obstruction list for $master_name: $list_path"
+    }
+    set rects {}
+    set fh [open $list_path r]
+    while {[gets $fh line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} { continue }
+        if {[llength $line] != 4 || ![string is double -strict [lindex $line 0]]} {
+            error "cannot read $list_path: $line"
+        }
+        lappend rects $line
+    }
+    close $fh
+    if {[llength $rects] == 0} {
+        error "$list_path lists no rectangle"
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} { continue }
+        set orient [$inst getOrient]
+        if {$orient ni {R0 MX MY R180}} {
+            error "[$inst getName] stands in $orient; M5 blockages are laid for R0, MX, MY and R180 only"
+        }
+        set width  [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        set bbox   [$inst getBBox]
+        foreach rect $rects {
+            lassign [lmap value $rect {expr {round($value * $dbu)}}] x0 y0 x1 y1
+            if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+            if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+            odb::dbObstruction_create $block $m5 [expr {[$bbox xMin] + $x0}] [expr {[$bbox yMin] + $y0}] \
+                [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMin] + $y1}]
+            incr m5_blockages
+        }
+    }
+}
+if {$m5_blockages == 0} {
+    error "no M5 blockage laid over a partition"
+}
+puts "M5 blockages over the partitions: $m5_blockages"
 
 pin_access
 global_route -congestion_iterations 30 \

@@ -34,7 +34,7 @@ typical-only models with a 10% derate are estimates.
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained lookups per cycle | 4 | 4.000 | bench `workload` | met (RTL) |
-| Hit latency | at most 11 cycles | 9 cycles | bench `workload` | met (RTL) |
+| Hit latency | at most 11 cycles | 10 cycles | bench `workload` | met (RTL) |
 | Mutants caught | at least 85% | bank 30 of 30, prefetch 29 of 30, top passes | `signoff --only mutants` | met |
 | Line coverage | at least 90% | bank 100%, prefetch 99.2%, top 99.8% | `signoff --only coverage` | met |
 | Setup and hold, prefetch partition (routed) | 0 ps | setup +18.5 ps at SS, hold +0.45 ps at SS and +0.86 ps at FF | run 017 (`SIGNOFF PASS`) | met |
