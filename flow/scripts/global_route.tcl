@@ -44,8 +44,12 @@ source $::env(TCU_FLOW_SCRIPTS)/timing_report.tcl
 # Repair
 # ---------------------------------------------------------------------------
 
+# The repair works on the first route's parasitics, and the design is then
+# routed again from the start. In the router's incremental mode the bank's
+# setup repair stopped with an edge usage of 65535 (GRT-0229), and an
+# earlier incremental route after its repair had not ended in 35 minutes
+# (run 015).
 set hold_margin 5
-global_route -start_incremental
 repair_design
 
 # repair_design leaves scan_en alone while the functional case analysis
@@ -61,9 +65,11 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
 set_dont_use [get_lib_cells */HB*]
 global_connect
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_congestion_repair.rpt
-estimate_parasitics -global_routing
 check_placement -verbose
+
+global_route -congestion_iterations 50 \
+    -congestion_report_file $::env(REPORTS_DIR)/5_4_congestion_repair.rpt -verbose
+estimate_parasitics -global_routing
 
 check_supplies legal
 check_constraints
