@@ -642,14 +642,15 @@ freeze.
   and 3 the other, because fill bits 0 to 127 of both beats only reach
   quarters 0 and 2 and bits 128 to 255 only quarters 1 and 3. Each channel
   holds its half of the fill-buffer data and the word pre-select of its two
-  quarters, and only the two pre-selected texel sets meet between the
-  channels, since the band under the upright macros carries few horizontal
+  quarters, whose result is registered in the channel. Only the two
+  registered texel sets meet between the channels, in the band under the
+  upright macros, which is at least 10 um high because it carries their 256
   wires. The bank's tags, control and park queue sit in its logic end facing
   the strip's end.
 - Partitions route M1 to M5 with pins on M4 and M5. The top routes M1 to M7,
   with M6 and M7 shared with the H-tree. M8 and M9 carry power.
 - Partitions are sized for 56% utilization of their final cells, taken as
-  the synthesized cells plus 16% for scan, clock tree and repair. Plain
+  the synthesized cells plus 35% for scan, clock tree and repair. Plain
   channels between partitions and along the die edge are 4 um.
 
 10. Timing budgets

@@ -57,6 +57,27 @@ remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+
+# The repair can leave endpoints short of the margin (RSZ-0064). On the
+# prefetch partition it left a scan input 20.9 ps short at SS, whose first
+# register sits late on the tree (run 018). Each endpoint left gets a hold
+# buffer at its own pin, up to four rounds.
+set delay_cell [lindex [get_lib_cells */HB2xp67_ASAP7_75t_R] 0]
+set delay_buffers 0
+foreach round {1 2 3 4} {
+    set paths [find_timing_paths -path_delay min -slack_max $hold_margin \
+        -group_path_count 100 -endpoint_path_count 1]
+    if {[llength $paths] == 0} { break }
+    foreach path $paths {
+        set endpoint [get_property $path endpoint]
+        incr delay_buffers
+        if {[catch {insert_buffer -buffer_cell $delay_cell -load_pins $endpoint \
+                -buffer_name eco_delay_$delay_buffers -net_name eco_delay_net_$delay_buffers} message]} {
+            puts "eco: no hold buffer at [get_full_name $endpoint]: $message"
+        }
+    }
+}
+puts "eco: $delay_buffers hold buffers at endpoint pins"
 set_dont_use [get_lib_cells */HB*]
 global_connect
 

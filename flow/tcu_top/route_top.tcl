@@ -100,20 +100,31 @@ report_clock_top 5_4_grt_before_repair
 # Setup repair goes without pin swaps and gate cloning, as in the clock tree
 # stage, to keep loads on the held strip crossings. The wire-length limit is
 # above the die width, as at placement, so that no repeater is put over a
-# partition, where there are no rows.
+# partition for length alone.
+#
+# The repair works on the first route's parasitics, and the top is then
+# routed again from the start. In the router's incremental mode the
+# electrical repair alone took 14 minutes (run 019), and the partitions'
+# setup repair stopped there with GRT-0229 (run 018).
 set setup_repair [list -setup -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap -skip_gate_cloning]
 set hold_margin 5
-global_route -start_incremental
 repair_design -max_wire_length 500
 repair_timing {*}$setup_repair
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
 set_dont_use [get_lib_cells */HB*]
 global_connect
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_congestion_repair.rpt
-estimate_parasitics -global_routing
+
+# Slew repeaters on wires that cross a partition are placed over it, where
+# there are no rows. With the default limit of 100 rows, 30 of them found
+# no site (DPL-0036, run 019), so the legalizer may move a cell up to
+# 120 um, more than a bank's height, to the nearest channel.
+detailed_placement -max_displacement {240 120}
 check_placement -verbose
+
+global_route -congestion_iterations 30 \
+    -congestion_report_file $::env(REPORTS_DIR)/5_4_congestion_repair.rpt -verbose
+estimate_parasitics -global_routing
 
 # ---------------------------------------------------------------------------
 # Trunk guides
