@@ -8,10 +8,10 @@ tcu_prefetch,core_area_um2,6384.41
 tcu_prefetch,die_area_um2,6781.92
 tcu_prefetch,excepted_endpoints,0
 tcu_prefetch,exceptions,2
-tcu_prefetch,hold_slack_ns,0.006283
+tcu_prefetch,hold_slack_ns,0.005818
 tcu_prefetch,period_ns,0.938
-tcu_prefetch,power_mw,16.9022
-tcu_prefetch,setup_slack_ns,0.032552
+tcu_prefetch,power_mw,16.901
+tcu_prefetch,setup_slack_ns,0.030923
 tcu_prefetch,synth_cells,6110
 tcu_prefetch,timed_endpoints,8172
-tcu_prefetch,wire_length_um,45461.3
+tcu_prefetch,wire_length_um,45437.4

@@ -110,20 +110,58 @@ check_placement -verbose
 # Detailed route
 # ---------------------------------------------------------------------------
 
-# A route that kept the wires of untouched nets stopped in pin access
-# (DRT-1231 on the scan input of an untouched register). Every signal wire is
-# removed, and the router lays them again along the kept global route. A
-# database that needs no hold buffer keeps its wiring.
-if {$added > 0} {
-    foreach net [$block getNets] {
+# Only the wires of nets that touch a new or resized cell, or a cell within
+# 3 um of one, are removed. On the prefetch partition a route that kept
+# every other wire stopped in pin access (DRT-1231 on the scan input of an
+# untouched register next to a new buffer, run 017); if that happens the
+# remaining signal wires are removed too and the block is routed again
+# along the kept global route, which on the bank takes as long as its first
+# detailed route. A database that needs no hold buffer keeps its wiring.
+proc destroy_wires {nets} {
+    foreach net $nets {
         if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+}
 
+proc route_eco {} {
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
         -output_maze $::env(RESULTS_DIR)/maze.log \
         -droute_end_iter 64 -verbose 1
+}
+
+if {$added > 0} {
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        }
+    }
+    set near [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+    set touched [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < [$box xMin] - $near || [$other_box xMin] > [$box xMax] + $near
+                || [$other_box yMax] < [$box yMin] - $near || [$other_box yMin] > [$box yMax] + $near} {
+                continue
+            }
+            foreach iterm [$other getITerms] {
+                if {[$iterm getNet] ne "NULL"} { dict set touched [$iterm getNet] 1 }
+            }
+        }
+    }
+    puts "eco: [llength $changed] new or resized cells, wires of [dict size $touched] nets removed"
+    destroy_wires [dict keys $touched]
+
+    if {[catch route_eco message]} {
+        puts "eco: detailed route with the kept wires stopped ($message), routing every signal net again"
+        destroy_wires [$block getNets]
+        route_eco
+    }
 
     set violations [detailed_route_num_drvs]
     if {$violations > 0} {
