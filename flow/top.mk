@@ -112,7 +112,10 @@ $(eval $(call top_stage_run,6_final,$(TOP_DIR)/final_top.tcl))
 # they stand and are no prerequisite, so that this file never rebuilds a
 # partition. One that has no GDS yet stays an empty cell, and the recipe
 # says so. Sign-off reads the partitions' own GDS paths and fails on a
-# missing one.
+# missing one. The SRAMs have no GDS and stay empty, as in the partitions.
+# ADDITIONAL_LEFS on the command line replaces the platform's list, which
+# holds the LEFs of the Vt flavours after the first, so they are named again.
+TOP_OTHER_VT_LEFS := $(foreach vt,R SL,$(FLOW_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TOP_GDS_FOUND := $(foreach level,tcu_bank tcu_prefetch,$(wildcard $(call flow_final,$(level))/6_final.gds))
 TOP_GDS_EMPTY := $(foreach level,tcu_bank tcu_prefetch,$(if $(wildcard $(call flow_final,$(level))/6_final.gds),,$(level)))
 
@@ -120,8 +123,8 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	@rm -f $@
 	$(if $(TOP_GDS_EMPTY),@echo "warning: no GDS for $(strip $(TOP_GDS_EMPTY)), left as empty cells in $@")
 	$(call orfs,tcu_top) do-gds ADDITIONAL_GDS="$(TOP_GDS_FOUND)" \
-	    ADDITIONAL_LEFS="$(abspath $(TOP_BLOCK_LEFS))" \
-	    GDS_ALLOW_EMPTY="$(subst $(eval) ,|,$(strip $(TOP_GDS_EMPTY)))"
+	    ADDITIONAL_LEFS="$(abspath $(TOP_BLOCK_LEFS)) $(TOP_OTHER_VT_LEFS)" \
+	    GDS_ALLOW_EMPTY="$(subst $(eval) ,|,$(strip fakeram.* $(TOP_GDS_EMPTY)))"
 	@test -f $@
 
 runs/tcu_top_routed.png: $(TOP_RESULTS)/6_final.odb flow/scripts/picture.py

@@ -38,6 +38,10 @@ Run   Level        Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow   DR
 015   tcu_bank     global route      -256.7    -24,028   -26.7 FF  0          \-    57% util.
 016   tcu_top      global route      \-        \-        \-        0          \-    \-
 017   tcu_prefetch signed off        +18.5     0         +0.45 SS  0          0     58.9% util.
+018   tcu_bank     routed, GDS       -10.8     -103      -11.3 FF  0          0     55.6% util.
+018   tcu_prefetch signed off        +30.9     0         +5.8 FF   0          0     55.8% util.
+019   tcu_top      routed, GDS       -278.6    -6,806    -36.5 SS  0          0     17,311 cells
+020   every level  flat timing       -278.6    -45,635   -11.9 FF  \-         \-    \-
 ===== ============ ================= ========= ========= ========= ========== ===== ============
 
 From run 008 on, hold is propagated-clock hold at the corner named, and the
@@ -55,6 +59,11 @@ obstruction as a top routing blockage. On the views as built, no trial
 converged (at best 14,025 overflowing gcell edges after 15 rounds). Run
 015 gives the bank's global route before its repair: the route itself had
 no overflow, and its timing is the global-route estimate before repair.
+
+Runs 018 and 019 give sign-off's own figures (setup at SS, hold at its
+worst corner); the bank's come from its routed database before the hold
+repair, and the top was built on interim partition views (run 019). Run 020
+reads every level's final netlist and SPEF in one session.
 
 The later placement of each partition, on the RTL that also registers the
 prefetch partition's tile inputs, gave the figures below. They come from

@@ -42,6 +42,13 @@ sdc  = ["constraints/tcu_bank_func.sdc"]
 name = "shift"
 sdc  = ["constraints/tcu_bank_shift.sdc"]
 
+# The port widths hold four fill lines and sixteen park entries; this size
+# has two lines and eight entries, so the top bits stay 0.
+[[allow]]
+what   = "constant_output"
+names  = ["miss_fill_line[1]", "replay_entry[3]"]
+reason = "interface width above the built size (FILL_LINES 2, PARK_DEPTH 8)"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
