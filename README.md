@@ -9,54 +9,55 @@ ASAP7 at 1,066 MHz (`gpu_clk`, 0.938 ns) as one hard instance: four bank
 partitions (`tcu_bank`), one prefetch partition (`tcu_prefetch`) and the top
 (`tcu_top`), with 35 SRAM macros.
 
-![Placed bank partition (run 015): logic end and tag macros to the west, the four data macros in two pairs around their channels, the texel band below them](runs/tcu_bank_placed.png)
+![Routed bank partition (run 018): logic end and tag macros to the west, the four data macros in two pairs around their channels, the 10 um texel band below them](runs/tcu_bank_routed.png)
 
-The design is **not signed off**, and the RTL is not yet frozen. The
-prefetch partition is routed to GDS and signed off (`SIGNOFF PASS`, run
-017), though its utilization (58.9%) misses the 56% target. The bank
-partition routes globally without overflow on its clock-tree database, but
-its texel path misses setup by 257 ps on the global-route estimate, and its
-detailed route has not been reached (run 015). The top has its clock H-tree
-and its register trees; its global route converged in a trial session (run
-016), but the stage has not been rerun with that setting on the final
-partition views, so the top has no routed database, GDS or flat timing yet.
+The design is **not signed off**. The RTL is frozen (section below). Every
+level is routed to GDS and has had a sign-off run. The prefetch partition
+passes (`SIGNOFF PASS`, run 018). The bank partition fails on setup (-10.8
+ps), hold (-11.3 ps, before its routed hold repair, which did not finish)
+and slew, and passes DRC, LVS, IR drop and the gate-level simulation (run
+018). The top, routed on interim partition views, fails on timing, slew, an
+H-tree naming fault, two pin shorts and one LVS short (run 019). The bank's
+texel path, 257 ps short in run 015, now takes two pipeline stages, which
+makes the hit latency 10 cycles of the 11 allowed. Open items are listed
+below and in `signoff/pending`.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). Runs 015
-(bank) and 017 (prefetch partition) were made with the RTL and flow of
-commit `bc8e48f`, and the prefetch partition's last hold repair with the
-change committed after it; runs 012, 013, 014 and 016 were made on earlier
-states, as their records say. Figures that rest on placement or
-global-route parasitics, on interim partition views or on the SRAMs'
-typical-only models with a 10% derate are estimates.
+Each figure names the run that made it (records in `runs/`). Runs 018 to
+020 were made with the RTL of commit `c5c219e` and the flow scripts of
+commits `c5c219e` to `b1d9aaa`, as their records say; earlier runs were
+made on earlier states. Figures that rest on placement or global-route parasitics, on
+interim partition views or on the SRAMs' typical-only models with a 10%
+derate are estimates.
 
 | Target (specification) | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Sustained lookups per cycle | 4 | 4.000 | bench `workload` | met (RTL) |
 | Hit latency | at most 11 cycles | 10 cycles | bench `workload` | met (RTL) |
-| Mutants caught | at least 85% | bank 30 of 30, prefetch 29 of 30, top passes | `signoff --only mutants` | met |
+| Mutants caught | at least 85% | bank 29 of 30, prefetch 29 of 30, top passes | `signoff --only mutants` | met |
 | Line coverage | at least 90% | bank 100%, prefetch 99.2%, top 99.8% | `signoff --only coverage` | met |
-| Setup and hold, prefetch partition (routed) | 0 ps | setup +18.5 ps at SS, hold +0.45 ps at SS and +0.86 ps at FF | run 017 (`SIGNOFF PASS`) | met |
-| Setup and hold, bank partition | 0 ps | clock tree: +0.5 ps SS, -11.1 ps FF; global route before repair: -256.7 ps SS, -26.7 ps FF | run 015 | open |
-| Setup and hold, top, flat with extracted parasitics | 0 ps | not run (no routed top or bank) | | open |
-| Insertion delay | at most 595 ps | 535.2 ps at SS (estimate) | run 012 | estimate |
-| Skew across all flops | at most 100 ps | 246.0 ps at SS (estimate) | run 012 | open |
-| Tap arrival spread, SS and FF | at most 20 ps | 6.1 ps and 4.0 ps (clock nets routed alone) | run 012 | estimate |
-| Hold buffers | under 10% of cell area | prefetch 4.98%, bank 3.0% at its clock tree, top 5.9% at its clock tree | runs 017, 015, 012 | met where measured |
-| Partition utilization | 56% | prefetch 58.91% routed, bank 57% placed | runs 017, 015 | open |
-| Plain channels | at most 12 um | 4.34 um | run 014 | met |
-| SLVT share | at most 35% of cells | bank 20.6% placed, prefetch 6.43% routed, top 28.0% placed | runs 015, 017, 014 | met where measured |
-| Static IR drop | 1% in a partition, 2% in the top | prefetch 0.24% | run 017 | open for bank and top |
-| Scan shift through every chain | every chain | 22 chains, no wrong bit (bank at its clock tree, top placed) | run 014 | met where run |
+| Setup and hold, prefetch partition (routed) | 0 ps | setup +30.9 ps at SS, hold +5.8 ps | run 018 (`SIGNOFF PASS`) | met |
+| Setup and hold, bank partition (routed) | 0 ps | setup -10.8 ps at SS, hold -11.3 ps at FF (before its hold repair) | run 018 | open |
+| Setup and hold, top (routed, interim views) | 0 ps | setup -278.6 ps at SS, hold -38.2 ps at SS and -27.1 ps at FF | run 019 | open |
+| Setup and hold, flat with extracted parasitics | 0 ps | setup -278.6 ps at SS and -107.0 ps at FF, hold +14.3 ps at SS and -11.9 ps at FF | run 020 (`make timing-flat`) | open |
+| Cross-boundary hold, SS and FF | 0 ps | top to bank -11.9 ps at FF, every other boundary at least +27.4 ps | run 020 (`make timing-hold`) | open |
+| Insertion delay | at most 595 ps | 548.8 ps at SS | run 020 (`make timing-clock`) | met |
+| Skew across all flops | at most 100 ps | 186.8 ps at SS, 135.8 ps at FF | run 020 (`make timing-clock`) | open |
+| Tap arrival spread, SS and FF | at most 20 ps | 3.3 ps and 3.3 ps | run 020 (`make timing-clock`) | met |
+| Hold buffers | under 10% of cell area | prefetch 4.68%, bank 3.13%, top 5.8% | runs 018, 019 | met |
+| Partition utilization | 56% | prefetch 55.77%, bank 55.60% (routed) | run 018 | open |
+| Plain channels | at most 12 um | 4.32 um | sizes | met |
+| SLVT share | at most 35% of cells | prefetch 6.48%, bank 21.50% | run 018 | met |
+| Static IR drop | 1% in a partition, 2% in the top | prefetch 0.19%, bank 0.47% | run 018 | met in the partitions, top not judged yet |
+| Scan shift through every chain | every chain | bank 4 and prefetch 2 chains shifted with no wrong bit; the top netlist does not compile (run 020) | runs 018, 020 (`make handoff-scan`) | open |
 | Four-state reset | no unknown control output | none | run 014, CI | met (RTL) |
-| Cells | about 111,000 | 100,354 synthesized (4 x 20,604, 6,113, 11,825) | synthesis | see below |
+| Cells | about 111,000 | 105,799 synthesized (4 x 21,966, 6,110, 11,825) | synthesis | see below |
 | SRAM macros | 35 | 35 | RTL | met |
 
 The prefetch partition needs less than a third of its planned 20,000 cells,
 and no logic was added to reach a size. The fill-buffer size stays at its
-planned 2 lines, which puts the bank nearest its own estimate of 20,000
-cells.
+planned 2 lines.
 
 ## What is closed and what is open
 
@@ -64,46 +65,81 @@ Closed: the specification and interface, the design review table, the
 Murphi models of the bank protocol, the RTL of every level, the testbench
 (twelve runs, also at one and three fill lines and with assertions on, on
 RTL and on the synthesized netlists), mutants and coverage at every level,
-the constraints of both modes, the prefetch partition to GDS with a
-passing sign-off run, and the project's own scan, reset, area, flat timing, clock
-and cross-boundary hold checks (`make handoff`, `make timing`).
+the constraints of both modes, the prefetch partition to GDS with a passing
+sign-off run, every level routed to GDS, and the project's own scan, reset, area,
+flat timing, clock and cross-boundary hold checks (`make handoff`, `make
+timing`).
 
-Open, each listed in `signoff/pending` or in the run table:
+Open, each listed in `signoff/pending`:
 
-- Bank: the texel path from the data macros through the channels'
-  pre-select to the texel register in the band misses setup by 257 ps on
-  the global-route estimate (run 015). A register at the pre-select output
-  of each channel would split it for one cycle of hit latency (9 to 10,
-  against 11); this RTL change has not been made. The bank's detailed
-  route, hold repair and sign-off have not been reached.
-- Top: the global router keeps only 4 of 9 M6 tracks over the partitions'
-  M5 obstruction, which leaves the strip crossings too few tracks. With the
-  obstruction given to the top as a routing blockage the route converged
-  (run 016); the partitions' views and the top's route stage do not do that
-  yet, and the stages then have to be run on the bank's routed views. The
-  partitions' scan outputs miss the 515 ps west-edge budget in functional
-  mode by up to 205 ps, and the skew over all flops is 246 ps, because the
-  partitions' own trees differ by 186 ps (run 012).
-- Utilization: both partitions are above 56% because their final cells
-  grew more than the 16% that the sizing allows (prefetch 1.45 times its
-  synthesized area). The outline is to be derived again from the routed
-  areas before RTL freeze.
+- Bank (run 018): the routed bank misses setup by 10.8 ps at SS on 22
+  endpoints (clock-gate checks and set-state pins, whose gates sit early on
+  the tree) and hold by 11.3 ps at FF on 64 endpoints (tag macro inputs),
+  and 141 pins of the texel pre-select exceed the 320 ps slew limit, where
+  the word-select bits fan out along the 84 um channels. Its routed hold
+  repair (136 buffers) was stopped in its detailed route for time, so its
+  views, GDS and sign-off come from the routed database before the repair.
+  The outputs `miss_fill_line[1]` and `replay_entry[3]` are constant at this
+  size; an `[[allow]]` entry with that reason was added after the sign-off
+  run.
+- Top (run 019): built on interim partition views from the clock-tree
+  databases, so sign-off finds the bank's LEF changed. Setup misses by 279
+  ps at SS on the grant round trip of a far request, which crosses the
+  strip twice in one cycle (port candidate, far bank's arbiter, port
+  station's clock-gate enable); this needs an RTL change that registers the
+  grant at the port's end. The partitions' scan outputs miss the 515 ps
+  west-edge budget by up to 181 ps; they need a retiming register for each
+  chain at the west edge. Hold misses by 36.5 ps at SS and 26.8 ps at FF at
+  input ports, because the top has no routed hold repair stage yet, and
+  1,402 pins exceed the slew limit, most of them on strip crossings.
+- Flat timing (run 020): setup -278.6 ps at SS and -107.0 ps at FF, hold
+  +14.3 ps at SS and -11.9 ps at FF (top to bank); skew across all flops
+  186.8 ps against 100 ps, because the partitions' own trees and the top's
+  register trees differ by more than 100 ps.
+- The H-tree script gives each tap buffer and the net that it drives the
+  same name (`clk_tap_u_bank0`). The SPEF's nodes of those 8 nets then read
+  as pins of the buffer, so they are partly annotated in sign-off and in
+  flat timing, and the top's Verilog netlist declares the names twice, which
+  stops the top's scan shift simulation. The nets need names of their own
+  and the top its clock tree again.
+- Utilization: bank 55.60% (before its hold repair) and prefetch 55.77%,
+  against 56% within one grid step of width. The outline of the RTL freeze
+  below corrects both.
+- Mutant 28 of the bank (a pin set on an invalid way of set 6 at reset)
+  survives. The victim is the lowest invalid way and the first fill writes
+  the pin, so no port shows it; the RTL assertion on pinned invalid ways
+  catches it in `make bench-sizes`. Sign-off's equivalence proof stopped at
+  its frame limit.
 - Retries have no progress bound: a woken retry can lose its free line to a
   newer miss again and again (seen as waits of several thousand cycles in the
   testbench at one fill line).
 - Entry 3 of the prefetch queue's write buffer is never filled, so its flops
   serve no function (the two uncovered lines); one mutant there survives.
-- The prefetch partition keeps less than 1 ps of hold at SS and FF, where
-  flat timing is expected to read a block's hold some ps worse than the
-  block alone (run 017).
 
 ## RTL freeze
 
-Not declared. The die plan as it stands is 365.472 x 252.720 um (92,362
-um2, 1.45:1), with banks of 176.256 x 92.880 um and a prefetch partition of
-129.600 x 49.680 um, from `flow/scripts/sizes.tcl`. It is not yet the
-outline that 56% gives, because both partitions grew more than planned, and
-the bank and the top are not routed.
+Declared with this commit. The RTL is frozen at the bank's two-stage texel
+select (commit `c5c219e`, hit latency 10 cycles). After freeze an RTL change
+needs a reason from a report, a review or a failing test; the top's grant
+round trip and scan outputs (run 019) are such reports.
+
+The outline that gives 56% utilization comes from the routed areas of run
+018: 3,524 um2 of bank cells and 1,254 um2 of prefetch cells, 1.335 and
+1.343 times their synthesized areas. With a growth of 1.335 in the sizing
+rules (`flow/scripts/sizes.tcl`) the outline is:
+
+| Item | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| Die | 374.112 | 261.360 | 97,778 |
+| Bank partition | 180.576 | 97.200 | 17,552 |
+| Prefetch partition | 136.080 | 49.680 | 6,760 |
+
+With the routed areas of run 018 this outline gives 55.9% in the bank
+(56.0% with its 136 hold buffers) and 56.0% in the prefetch partition. The
+partitions of runs 018 and 019 were built two grid steps (bank, 181.440 um)
+and one grid step (prefetch partition, 136.512 um) wider, on a die of
+375.840 x 261.360 um, with the growth of 1.35 that the sizing rules still
+hold; the next pass applies the outline above.
 
 ## Tools
 
