@@ -35,7 +35,7 @@ derate are estimates.
 |---|---|---|---|---|
 | Sustained lookups per cycle | 4 | 4.000 | bench `workload` | met (RTL) |
 | Hit latency | at most 11 cycles | 10 cycles | bench `workload` | met (RTL) |
-| Mutants caught | at least 85% | bank 29 of 30, prefetch 29 of 30, top passes | `signoff --only mutants` | met |
+| Mutants caught | at least 85% | passes at every level; survivors: bank 1 of 53 drawn, prefetch 2 of 53, top 3 of 52 | `signoff --only mutants`, CI at `b1d9aaa` | met, survivors open |
 | Line coverage | at least 90% | bank 100%, prefetch 99.2%, top 99.8% | `signoff --only coverage` | met |
 | Setup and hold, prefetch partition (routed) | 0 ps | setup +30.9 ps at SS, hold +5.8 ps | run 018 (`SIGNOFF PASS`) | met |
 | Setup and hold, bank partition (routed) | 0 ps | setup -10.8 ps at SS, hold -11.3 ps at FF (before its hold repair) | run 018 | open |
@@ -110,6 +110,12 @@ Open, each listed in `signoff/pending`:
   the pin, so no port shows it; the RTL assertion on pinned invalid ways
   catches it in `make bench-sizes`. Sign-off's equivalence proof stopped at
   its frame limit.
+- The top's mutant draw on this RTL leaves three survivors, none with a
+  test yet: the invalidate's quiet count (`quiet_q == 2'd3` inverted), a
+  tile-slot write of set 36 in bank 2 whose select is stuck at 1, and a
+  fill-buffer `free_next` term stuck at 0. The prefetch partition keeps
+  survivors 19 (a tile-window bit that may be equivalent) and 90 (the
+  unreachable write-buffer entry below).
 - Retries have no progress bound: a woken retry can lose its free line to a
   newer miss again and again (seen as waits of several thousand cycles in the
   testbench at one fill line).
