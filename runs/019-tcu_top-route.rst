@@ -110,7 +110,10 @@ LVS short joins both supplies and two fill-data nets of a bank.
 5. Not done
 ===========
 
-The top has no routed hold repair stage, and it was not built again on the
-final partition views. The grant round trip, the scan outputs, the slew on
+The sign-off run's DRC, IR drop, power, gate-level simulation,
+equivalence, RTL, structure, crossing and mutant checks had not finished
+when this record was written, so they are not judged here. The top has no
+routed hold repair stage, and it was not built again on the final partition
+views. The grant round trip, the scan outputs, the slew on
 strip crossings, the pin and strap overlap at the west edge and the LVS
 short are open.

@@ -17,7 +17,9 @@ passes (`SIGNOFF PASS`, run 018). The bank partition fails on setup (-10.8
 ps), hold (-11.3 ps, before its routed hold repair, which did not finish)
 and slew, and passes DRC, LVS, IR drop and the gate-level simulation (run
 018). The top, routed on interim partition views, fails on timing, slew, an
-H-tree naming fault, two pin shorts and one LVS short (run 019). The bank's
+H-tree naming fault, two pin shorts and one LVS short (run 019); its DRC,
+IR drop, power, gate-level simulation, equivalence, structure, crossing
+and mutant checks had not finished when this was written. The bank's
 texel path, 257 ps short in run 015, now takes two pipeline stages, which
 makes the hit latency 10 cycles of the 11 allowed. Open items are listed
 below and in `signoff/pending`.
