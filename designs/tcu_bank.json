@@ -36,6 +36,7 @@
       "rtl/tcu_top_invalidate.v",
       "rtl/tcu_top_miss_arbiter.v",
       "rtl/tcu_top_plist_decoder.v",
+      "rtl/tcu_top_port_grant.v",
       "rtl/tcu_top_port_skid.v",
       "rtl/tcu_top_prefetch_slot.v",
       "rtl/tcu_top_replay_slot.v",

@@ -82,10 +82,14 @@ Each port has a two-entry skid buffer (edge 1) and one request station
 (edge 2). ``texP_req_ready`` is a register, high when the skid buffer has a
 free entry for the next cycle. The station holds its request until it is
 granted. The grant is computed in cycle 2 by the bank arbiter at the bank's
-end and returned to the port's end within the same cycle, so the station
-loads its next request at the same edge at which the grant register captures
-the granted one. This round trip crosses the strip twice and is the top's
-longest path (section 10).
+end, and the station loads its next request at the same edge at which the
+grant register captures the granted one. A port at the other end of the
+strip takes its grant from a copy of the arbiter's port grant at the port's
+own end. The copy sees the same candidates, fill-write request and credit
+return as the arbiter and holds the same round-robin pointer, fill-write
+history and park credits, so both grant alike in every cycle after reset,
+and no path crosses the strip twice in one cycle (section 10). An RTL
+assertion compares each copy with its arbiter.
 
 Each port also has a replay slot (section 4.4). Each cycle, a port presents
 exactly one candidate to the bank arbiters: its replay slot if that is full,
@@ -650,7 +654,8 @@ freeze.
 - Partitions route M1 to M5 with pins on M4 and M5. The top routes M1 to M7,
   with M6 and M7 shared with the H-tree. M8 and M9 carry power.
 - Partitions are sized for 56% utilization of their final cells, taken as
-  the synthesized cells plus 35% for scan, clock tree and repair. Plain
+  the synthesized cells plus 33.5% for scan, clock tree and repair, the
+  growth of the bank's routed cells in run 018. Plain
   channels between partitions and along the die edge are 4 um.
 
 10. Timing budgets
@@ -662,11 +667,17 @@ and output delays are 375 ps on the south edge, 470 ps on the north edge and
 BUFx2_ASAP7_75t_R and the clock by BUFx8_ASAP7_75t_R. Outputs drive 4 fF on
 the south edge and 8 fF elsewhere.
 
-Inside the top, the longest path is the grant round trip of section 2.1:
-station register, strip crossing, arbiter, strip crossing, station load
-enable. A 300 um crossing on M6 (11.9 ohm/um, 0.176 fF/um) has about 75 ps of
-distributed RC delay, so the round trip leaves about 400 ps of the 908 ps for
-the arbiter and the load enable.
+Inside the top, the longest paths cross the strip once: from a port's
+candidate register to the far bank's arbiter and grant register, and from
+that candidate register to the arbiter's copy at the other end and the
+station load enable there. Until the copies were added, a far port's grant
+returned through the far arbiter and crossed the strip twice in one cycle.
+Routed, the two crossings cost 306 ps and 335 ps, and the path missed setup
+by 258 to 279 ps at SS (runs 019 and 022). One crossing leaves about 570 ps
+of the 908 ps for the logic at both ends. The copy also reads two bank
+outputs across the strip, ``fill_write_req`` and ``credit_return``. Both
+leave a bank register, but they keep the bank output budget of 375 ps, so
+only the top's timing on the routed partition views shows their margin.
 
 The partitions' port budgets follow from the stations: a bank input is
 launched by a top register at the bank's end, and a bank output is captured

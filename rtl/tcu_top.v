@@ -166,6 +166,7 @@ module tcu_top (
     wire [15:0]  replay_take;
     wire [15:0]  candidate_bank;
     wire [15:0]  bank_port_grant;
+    wire [15:0]  copy_port_grant;
     wire [3:0]   port_granted;
 
     genvar p;
@@ -237,7 +238,13 @@ module tcu_top (
                 .bank              (candidate_bank[4*p+3:4*p])
             );
 
-            assign port_granted[p] = bank_port_grant[p] | bank_port_grant[4+p] | bank_port_grant[8+p] | bank_port_grant[12+p];
+            // A bank at the port's own end grants from its arbiter, a bank
+            // at the other end from the arbiter's copy at the port's end.
+            // Ports 0 and 1 and banks 0 and 2 are at the west end.
+            wire [15:0] grant_source = (p < 2) ? {copy_port_grant[15:12], bank_port_grant[11:8], copy_port_grant[7:4], bank_port_grant[3:0]}
+                                               : {bank_port_grant[15:12], copy_port_grant[11:8], bank_port_grant[7:4], copy_port_grant[3:0]};
+
+            assign port_granted[p] = grant_source[p] | grant_source[4+p] | grant_source[8+p] | grant_source[12+p];
         end
     endgenerate
 
@@ -263,6 +270,22 @@ module tcu_top (
     // ------------------------------------------------------------------
 
     wire [3:0] grant_empty;
+
+    // Each arbiter and its copy agree from the first edge at which both
+    // resets are seen low, once the reset pin has been low for four cycles
+    // (any register may power up at any value). The flag feeds assertions
+    // alone and leaves synthesis with them.
+    reg [2:0] copy_reset_cycles = 3'd0;
+    reg       copy_check_q      = 1'b0;
+
+    always @(posedge gpu_clk) begin
+        if (!gpu_rst_n && !copy_reset_cycles[2]) begin
+            copy_reset_cycles <= copy_reset_cycles + 3'd1;
+        end
+        if (copy_reset_cycles[2] && !gpu_rst_n && !top_rst_n) begin
+            copy_check_q <= 1'b1;
+        end
+    end
 
     genvar b;
     generate
@@ -320,6 +343,32 @@ module tcu_top (
                 .req_entry           (bank_req_entry[4*b+3:4*b]),
                 .req_tile            (bank_req_tile[3*b+2:3*b])
             );
+
+            // The grant round trip of a port at the other end crossed the
+            // strip twice in one cycle and missed setup by about 260 ps
+            // (runs 019 and 022). A copy of the grant decision at that end
+            // sees the same inputs and holds the same state, so those
+            // ports' stations take their grants without a second crossing.
+            tcu_top_port_grant u_grant_copy (
+                .clk              (gpu_clk),
+                .rst_n            (top_rst_n),
+                .gpu_rst_n        (gpu_rst_n),
+                .ports_open       (ports_open),
+                .candidate_valid  ({candidate_bank[12+b], candidate_bank[8+b], candidate_bank[4+b], candidate_bank[b]}),
+                .candidate_replay (replay_full),
+                .fill_write_req   (bank_fill_write_req[b]),
+                .credit_return    (bank_credit_return[b]),
+                .port_grant       (copy_port_grant[4*b+3:4*b]),
+                .fill_grant       (),
+                .ports_allowed    (),
+                .qualify_any      ()
+            );
+
+            always @(posedge gpu_clk) begin
+                if (copy_check_q) begin
+                    assert (copy_port_grant[4*b+3:4*b] == bank_port_grant[4*b+3:4*b]);
+                end
+            end
 
             assign grant_empty[b] = ~bank_req_valid[b];
         end

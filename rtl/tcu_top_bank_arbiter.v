@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// tcu_top_bank_arbiter.v : bank arbiter, park credits and grant register
+// tcu_top_bank_arbiter.v : bank arbiter and grant register
 // ---------------------------------------------------------------------------
 
 `include "tcu_defs.vh"
@@ -38,112 +38,35 @@ module tcu_top_bank_arbiter (
     output wire [2:0]   req_tile
 );
 
-    localparam [3:0] CREDIT_FULL = `TCU_PARK_DEPTH;
-
-    reg  [3:0] credit_q;
-    reg        credit_some_q;
-    reg        credit_loaded_q;
-    reg        fill_last_q;
-    reg        fill_before_q;
-    reg  [3:0] last_q;
-
     // ------------------------------------------------------------------
     // Priority
     // ------------------------------------------------------------------
 
-    // A fill write leaves the next cycle empty, because it writes the
-    // macros in its B1 cycle when that operation would read them. The
-    // bank's request flag is stale for two cycles after a fill grant.
-    wire fill_grant    = fill_write_req & ~fill_last_q & ~fill_before_q;
-    wire ports_allowed = ~fill_last_q & ~fill_grant;
+    // The ports at the other end of the strip take their grants from a
+    // copy of this decision placed at that end.
+    wire fill_grant;
+    wire ports_allowed;
+    wire qualify_any;
 
-    // A credit returned in this cycle can be spent in this cycle.
-    wire       credit_ok = credit_some_q | (credit_return & credit_loaded_q);
-    wire [3:0] qualify   = candidate_valid & (candidate_replay | {4{credit_ok}});
-    wire [3:0] rr_grant;
-
-    tcu_top_round_robin u_ports (
-        .request (qualify),
-        .last    (last_q),
-        .grant   (rr_grant)
+    tcu_top_port_grant u_port_grant (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .gpu_rst_n        (gpu_rst_n),
+        .ports_open       (ports_open),
+        .candidate_valid  (candidate_valid),
+        .candidate_replay (candidate_replay),
+        .fill_write_req   (fill_write_req),
+        .credit_return    (credit_return),
+        .port_grant       (port_grant),
+        .fill_grant       (fill_grant),
+        .ports_allowed    (ports_allowed),
+        .qualify_any      (qualify_any)
     );
 
-    assign port_grant = rr_grant & {4{ports_allowed}};
-    assign pf_grant   = pf_valid & fill_free & prefetch_enable & ports_allowed & ~(|qualify);
+    assign pf_grant = pf_valid & fill_free & prefetch_enable & ports_allowed & ~qualify_any;
 
     wire [3:0] demand_grant = port_grant & ~candidate_replay;
     wire [3:0] replay_grant = port_grant & candidate_replay;
-    wire       credit_take  = |demand_grant;
-
-    // ------------------------------------------------------------------
-    // Arbiter state
-    // ------------------------------------------------------------------
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            fill_last_q   <= 1'b0;
-            fill_before_q <= 1'b0;
-            last_q        <= 4'b1000;
-        end else begin
-            fill_last_q   <= fill_grant;
-            fill_before_q <= fill_last_q;
-            if (|port_grant) begin
-                last_q <= port_grant;
-            end
-        end
-    end
-
-    // ------------------------------------------------------------------
-    // Park credits
-    // ------------------------------------------------------------------
-
-    // The credit flags are cleared by the reset pin itself and the count is
-    // loaded when the ports open, so no demand is granted into a bank that
-    // is still in reset. The late grant selects between two settled counts,
-    // and a separate nonzero flag keeps the compare off the grant path.
-    wire [3:0] credit_kept       = credit_q + {3'd0, credit_return};
-    wire [3:0] credit_spent      = credit_q - {3'd0, ~credit_return};
-    wire       credit_some_kept  = credit_some_q | credit_return;
-    wire       credit_some_spent = (credit_q > 4'd1) | ((credit_q == 4'd1) & credit_return);
-
-    always @(posedge clk) begin
-        if (!credit_loaded_q) begin
-            credit_q <= CREDIT_FULL;
-        end else begin
-            credit_q <= credit_take ? credit_spent : credit_kept;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!gpu_rst_n) begin
-            credit_some_q   <= 1'b0;
-            credit_loaded_q <= 1'b0;
-        end else if (!credit_loaded_q) begin
-            credit_some_q   <= ports_open;
-            credit_loaded_q <= ports_open;
-        end else begin
-            credit_some_q <= credit_take ? credit_some_spent : credit_some_kept;
-        end
-    end
-
-    // Every register, those of the reset chain too, may power up at any
-    // value, so a reset in the first cycles may be noise. The checks start
-    // once the reset has been asserted for four cycles, more than the reset
-    // chain holds. The count feeds assertions alone and leaves synthesis
-    // with them.
-    reg [2:0] reset_cycles = 3'd0;
-
-    always @(posedge clk) begin
-        if (!gpu_rst_n && !reset_cycles[2]) begin
-            reset_cycles <= reset_cycles + 3'd1;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (credit_loaded_q && reset_cycles[2]) begin
-            assert (credit_q <= CREDIT_FULL);
-        end
-    end
 
     // ------------------------------------------------------------------
     // Grant register

@@ -37,11 +37,11 @@ set expected(top_layer)        M5
 set expected(pin_layers)       {M4 M5}
 
 # Utilization is planned at 56% of the final cells, which are the
-# synthesized cells plus 35% for scan, clock tree and repair. A placed
+# synthesized cells plus 33.5% for scan, clock tree and repair. A placed
 # partition has scan and repair but no clock tree yet, so it may sit up to
 # 6 points below the target and 2 above.
 set expected(utilization)    0.56
-set expected(growth)         1.35
+set expected(growth)         1.335
 set expected(plan_tolerance) 0.01
 set expected(util_low)       [expr {$expected(utilization) - 0.06}]
 set expected(util_high)      [expr {$expected(utilization) + 0.02}]

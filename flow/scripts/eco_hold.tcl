@@ -58,9 +58,12 @@ global_route -start_incremental
 
 # Slew and setup first. On the bank, 141 texel pre-select pins were over
 # the slew limit at SS and 22 set-state and clock-gate endpoints missed
-# setup by up to 10.8 ps in the routed database (run 018).
-set setup_margin 5
-repair_design
+# setup by up to 10.8 ps in the routed database (run 018). Repaired with a
+# setup margin of 5 ps and no slew margin, the rerouted bank still missed
+# setup by 6.2 ps and the slew limit by 6 ps on 17 pins (run 021), so both
+# margins are wider.
+set setup_margin 20
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     -skip_pin_swap -skip_gate_cloning
 

@@ -9,10 +9,10 @@
 global size
 
 set size(utilization)  0.56
-# Cell area from synthesis to routing: the prefetch partition's routed
-# cells came to 1.35 times its synthesized area (run 017), and the bank's
-# to 1.30 times at its clock tree (run 018), so both are sized for 1.35.
-set size(growth)       1.35
+# Cell area from synthesis to routing: the routed cells of run 018 came to
+# 1.335 times the synthesized area in the bank and 1.343 times in the
+# prefetch partition. This growth fixes the outline at RTL freeze.
+set size(growth)       1.335
 set size(aspect)       1.5
 set size(core_margin)  1.08
 
