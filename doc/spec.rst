@@ -617,8 +617,11 @@ top         4      ``scan_in[21:18]``
 
 Clock gates are ICGx1 cells behind the wrapper ``tcu_clock_gate``, with the
 test enable tied to ``scan_en``. They gate the wide register groups that load
-under an enable: fill-buffer data, park-queue entries, the staging record and
-the top's stations.
+under an enable: fill-buffer data, park-queue entries and the staging record.
+The top's request stations load through an enable multiplexer instead,
+because a clock gate samples its enable near the root of its end's tree,
+about 220 ps ahead of the registers, and the grant settles late in the cycle
+(run 024).
 
 The clock tree is an H-tree on M6 and M7 from the west clock pin to one tap
 per partition, with the top's own register trees balanced to the partitions'

@@ -199,7 +199,6 @@ module tcu_top (
             tcu_top_station u_station (
                 .clk        (gpu_clk),
                 .rst_n      (top_rst_n),
-                .scan_en    (scan_en),
                 .head_valid (head_valid),
                 .head_data  (head_data),
                 .head_take  (head_take),
@@ -252,18 +251,24 @@ module tcu_top (
     // Replay acknowledge
     // ------------------------------------------------------------------
 
-    // An offer names one port, so at most one slot takes it.
-    reg [3:0] replay_ack_q;
+    // An offer names one port, so at most one slot takes it. Each end
+    // registers the takes of its own ports, because an offer of a bank at
+    // the other end and its acknowledge would otherwise cross the strip
+    // twice in one cycle (run 024).
+    reg [3:0] replay_ack_west_q;
+    reg [3:0] replay_ack_east_q;
 
     always @(posedge gpu_clk) begin
         if (!top_rst_n) begin
-            replay_ack_q <= 4'd0;
+            replay_ack_west_q <= 4'd0;
+            replay_ack_east_q <= 4'd0;
         end else begin
-            replay_ack_q <= replay_take[3:0] | replay_take[7:4] | replay_take[11:8] | replay_take[15:12];
+            replay_ack_west_q <= replay_take[3:0] | replay_take[7:4];
+            replay_ack_east_q <= replay_take[11:8] | replay_take[15:12];
         end
     end
 
-    assign bank_replay_ack = replay_ack_q;
+    assign bank_replay_ack = replay_ack_west_q | replay_ack_east_q;
 
     // ------------------------------------------------------------------
     // Bank arbiters and prefetch slots

@@ -5,7 +5,6 @@
 module tcu_top_station (
     input  wire        clk,
     input  wire        rst_n,
-    input  wire        scan_en,
     input  wire        head_valid,
     input  wire [55:0] head_data,
     output wire        head_take,
@@ -52,19 +51,15 @@ module tcu_top_station (
     // Request fields
     // ------------------------------------------------------------------
 
-    wire fields_clk;
-
-    tcu_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (head_take),
-        .test_enable (scan_en),
-        .gated_clk   (fields_clk)
-    );
-
-    always @(posedge fields_clk) begin
-        line_addr_q <= head_data[31:2];
-        words_q     <= head_data[47:32];
-        id_q        <= head_data[55:48];
+    // The fields load through an enable, not a clock gate. A gate samples
+    // its enable near the root of the end's tree, about 220 ps ahead of the
+    // registers, and the grant settles late in the cycle (run 024).
+    always @(posedge clk) begin
+        if (head_take) begin
+            line_addr_q <= head_data[31:2];
+            words_q     <= head_data[47:32];
+            id_q        <= head_data[55:48];
+        end
     end
 
     assign valid     = valid_q;
