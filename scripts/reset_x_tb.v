@@ -79,8 +79,8 @@ module reset_x_tb;
     // Control outputs of the top, then the usable park credit of each bank
     wire [9:0] control = {plist_ready, l2_req_valid, tex_rsp_valid, tex_req_ready};
     wire [4:0] closed  = {plist_ready, tex_req_ready};
-    wire [3:0] credit  = {dut.g_bank[3].u_arbiter.credit_ok, dut.g_bank[2].u_arbiter.credit_ok,
-                          dut.g_bank[1].u_arbiter.credit_ok, dut.g_bank[0].u_arbiter.credit_ok};
+    wire [3:0] credit  = {dut.g_bank[3].u_arbiter.u_port_grant.credit_ok, dut.g_bank[2].u_arbiter.u_port_grant.credit_ok,
+                          dut.g_bank[1].u_arbiter.u_port_grant.credit_ok, dut.g_bank[0].u_arbiter.u_port_grant.credit_ok};
 
     // ------------------------------------------------------------------
     // Reset and checks

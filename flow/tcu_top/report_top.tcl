@@ -16,9 +16,10 @@ proc end_of_bank {bank} { expr {$bank % 2 == 0 ? "west" : "east"} }
 
 # A candidate leaves a port's registers, the bank's arbiter weighs it
 # against the other ports, and the grant loads the station and skid buffer
-# of the port in the same cycle. Paths are grouped by the port that is
-# loaded and the bank whose arbiter they pass. Name patterns use ? for the
-# brackets of the generate blocks.
+# of the port in the same cycle. A port at the other end of the strip takes
+# its grant from the arbiter's copy at its own end. Paths are grouped by the
+# port that is loaded and the bank whose decision they pass. Name patterns
+# use ? for the brackets of the generate blocks.
 proc grant_paths {parasitics} {
     set worst_far ""
     set rows {}
@@ -26,14 +27,15 @@ proc grant_paths {parasitics} {
         set start [get_cells "g_port*"]
         set finish [get_cells "g_port?${port}?.*"]
         foreach bank {0 1 2 3} {
-            set arbiter [get_cells "g_bank?${bank}?.u_arbiter/*"]
+            set far [expr {[end_of_port $port] ne [end_of_bank $bank]}]
+            set decision [expr {$far ? "u_grant_copy" : "u_arbiter"}]
+            set arbiter [get_cells "g_bank?${bank}?.${decision}/*"]
             set paths [find_timing_paths -path_delay max -from $start -through $arbiter -to $finish]
             if {[llength $paths] == 0} {
                 lappend rows [list $port $bank - none]
                 continue
             }
             set slack [expr {[get_property [lindex $paths 0] slack]}]
-            set far [expr {[end_of_port $port] ne [end_of_bank $bank]}]
             lappend rows [list $port $bank [expr {$far ? "far" : "near"}] [format %.1f $slack]]
             if {$far && ($worst_far eq "" || $slack < [lindex $worst_far 2])} {
                 set worst_far [list $port $bank $slack]
@@ -49,10 +51,10 @@ proc grant_paths {parasitics} {
     if {$worst_far ne ""} {
         lassign $worst_far port bank
         puts ""
-        puts "Worst far round trip, port $port through the bank $bank arbiter"
+        puts "Worst far grant, port $port through the copy of the bank $bank arbiter"
         report_checks -path_delay max \
             -from [get_cells "g_port*"] \
-            -through [get_cells "g_bank?${bank}?.u_arbiter/*"] \
+            -through [get_cells "g_bank?${bank}?.u_grant_copy/*"] \
             -to [get_cells "g_port?${port}?.*"] \
             -fields {slew cap input_pins fanout} -digits 1
     }
