@@ -13,7 +13,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below held for the plan. The table gives the failing
 case, its severity, the fix now in the specification (or the reason for none),
 and the test or run that covers it. Bench runs are named by their ``+test``
-argument.
+argument. Rows R3 cover changes made after RTL freeze, reviewed in the same
+way against the requirements, the specification and the changed RTL.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -135,6 +136,22 @@ argument.
      - Macros are placed in R0, MX, MY or R180 only. The strip is sized by the
        upright 46.8 um staging macro and the outline is derived again.
      - floorplan check script (macro orientation)
+   * - R3-1
+     - A port at the west end presents a request for bank 1 at the east
+       end. Its grant leaves the candidate register, crosses the strip to
+       bank 1's arbiter and crosses back to the station's load enable in
+       the same cycle, 641 ps of wire alone, and missed setup by 258 to
+       279 ps (runs 019 and 022).
+     - high
+     - Each bank's port grant decision has a copy at the other end of the
+       strip that drives the grants of the ports there. The review of the
+       change found no input sequence on which copy and arbiter differ, a
+       replay acknowledge that still crossed twice (now registered at each
+       end), and a reset check that no longer elaborated (fixed). The bank's
+       output budget of 375 ps does not cover the crossing of
+       ``credit_return`` and ``fill_write_req`` into the copy (open).
+     - RTL assertion (copy equals arbiter) in ``make bench-sizes``; all
+       bench runs; top global route (run 024)
    * - R2-5
      - With two fill lines and an L2 latency of 100 cycles, most queued
        prefetches of one bank find no free fill line and are dropped.

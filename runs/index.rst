@@ -44,6 +44,9 @@ Run   Level        Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow   DR
 020   every level  flat timing       -278.6    -45,635   -11.9 FF  \-         \-    \-
 021   tcu_bank     routed ECO, GDS   -6.2      -21       +5.8 FF   0          0     55.7% util.
 022   tcu_top      global route      -258.3    -7,193    +3.8 FF   0          \-    \-
+023   tcu_bank     detailed route    -41.7     -1,386    -7.7 FF   0          0     56% util.
+023   tcu_prefetch routed ECO, GDS   +22.9     0         +6.1 FF   0          0     56.23% util.
+024   tcu_top      global route      -5.1      -8        +2.1 FF   0          \-    \-
 ===== ============ ================= ========= ========= ========= ========== ===== ============
 
 From run 008 on, hold is propagated-clock hold at the corner named, and the

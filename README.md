@@ -11,22 +11,20 @@ partitions (`tcu_bank`), one prefetch partition (`tcu_prefetch`) and the top
 
 ![Routed bank partition after its ECO (run 021): logic end and tag macros to the west, the four data macros in two pairs around their channels, the 10 um texel band below them](runs/tcu_bank_routed.png)
 
-The design is **not signed off**. The RTL is frozen (section below). Every
-level has been routed to GDS, the top on interim partition views (run 019).
-The prefetch partition passes sign-off (`SIGNOFF
-PASS`, run 018). The bank partition, after its routed ECO, misses setup by
-6.2 ps at SS on 5 endpoints and the slew limit on 17 pins by up to 6 ps,
-and passes every other check, hold, DRC, LVS, IR drop, the gate-level
-simulation and equivalence among them (run 021). The top was rebuilt on
-the partitions' final views (run 022) with retimed scan outputs, distinct
-H-tree names and a routed ECO stage. Its grant round trip still misses
-setup by about 258 ps at SS at global route, because a far request's grant
-crosses the strip twice in one cycle and no repeater can stand over the
-partitions; only an RTL change that gives the round trip a second cycle
-can close it. The top's detailed route on the final views had not finished
-when this was written, so it has no routed database, GDS or sign-off run on
-those views yet. Open items are listed below and in
-`signoff/pending`.
+The design is **not signed off**. The RTL is frozen (section below), with
+one change after freeze that a report called for: each bank's port grant
+decision has a copy at the other end of the strip, so that no grant crosses
+the strip twice in one cycle. At global route on interim partition views
+the top then missed setup by 5.1 ps at SS, against 258.3 ps before (runs
+022 and 024). The partitions were rebuilt at the outline of the RTL freeze
+(run 023). The prefetch partition, routed with its ECO, passes every
+sign-off check but port skew (5 of 412 port registers up to 57 ps from
+the mean against 46.9 ps), and its utilization is 56.23% against 56 +-
+0.18. The bank's routed ECO stops in pin access, so the bank has no final
+database at this outline, and the top has not been built on final views.
+The figures below come from commit `1e8a1e8` (runs 023 and 024) where the
+run says so, and from earlier runs otherwise. Open items are listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
@@ -42,22 +40,22 @@ derate are estimates.
 |---|---|---|---|---|
 | Sustained lookups per cycle | 4 | 4.000 | bench `workload` | met (RTL) |
 | Hit latency | at most 11 cycles | 10 cycles | bench `workload` | met (RTL) |
-| Mutants caught | at least 85% | passes at every level; survivors: bank 1 of 53 drawn (29 of 30), prefetch 2 of 53 (29 of 30), top 0 of 52 (30 of 30) | `signoff --only mutants` on the testbench of commit `2f1bdec`, bank in run 021 | met; bank 28 and prefetch 19 and 90 argued equivalent |
+| Mutants caught | at least 85% | passes at every level; top 30 of 30 drawn and 20 of 20 control on the RTL with the grant copies (two mutants proven equivalent by `signoff`); prefetch passes in run 023; bank 29 of 30 (run 021) | `signoff --only mutants` | met; bank 28 and prefetch 19 and 90 argued equivalent |
 | Line coverage | at least 90% | bank 100%, prefetch 99.2%, top 99.8% | `signoff --only coverage` | met |
-| Setup and hold, prefetch partition (routed) | 0 ps | setup +30.9 ps at SS, hold +5.8 ps | run 018 (`SIGNOFF PASS`) | met |
-| Setup and hold, bank partition (routed ECO) | 0 ps | setup -6.2 ps at SS on 5 endpoints, hold +5.8 ps at FF | run 021 | setup open, hold met |
+| Setup and hold, prefetch partition (routed ECO) | 0 ps | setup +22.9 ps at SS, hold +6.1 ps at FF (stage figures); sign-off slack passes | run 023 | met |
+| Setup and hold, bank partition | 0 ps | setup -41.7 ps at SS, hold -7.7 ps at FF, routed before its ECO, which stops in pin access at the freeze outline; -6.2 ps and +5.8 ps after the ECO at the earlier outline (run 021) | run 023 | open |
 | Setup and hold, top (routed, interim views) | 0 ps | setup -278.6 ps at SS, hold -38.2 ps at SS and -27.1 ps at FF | run 019 | open |
-| Setup and hold, top (final views) | 0 ps | setup -258.3 ps at SS and -13.7 ps at FF, hold +8.9 ps at SS and +3.8 ps at FF, at global route after repair (estimate) | run 022 | open |
+| Setup and hold, top with the grant copies | 0 ps | setup -5.1 ps at SS and +87.5 ps at FF, hold +4.1 ps at SS and +2.1 ps at FF, at global route after repair on interim partition views (estimate); -258.3 ps at SS before the change (run 022) | run 024 | open |
 | Setup and hold, flat with extracted parasitics | 0 ps | setup -278.6 ps at SS and -107.0 ps at FF, hold +14.3 ps at SS and -11.9 ps at FF | run 020 (`make timing-flat`) | open |
 | Cross-boundary hold, SS and FF | 0 ps | top to bank -11.9 ps at FF, every other boundary at least +27.4 ps | run 020 (`make timing-hold`) | open |
 | Insertion delay | at most 595 ps | 548.8 ps at SS | run 020 (`make timing-clock`) | met |
 | Skew across all flops | at most 100 ps | 186.8 ps at SS, 135.8 ps at FF | run 020 (`make timing-clock`) | open |
 | Tap arrival spread, SS and FF | at most 20 ps | 3.3 ps and 3.3 ps | run 020 (`make timing-clock`) | met |
-| Hold buffers | under 10% of cell area | prefetch 4.68%, bank 3.52%, top 5.8% | runs 018, 021, 019 | met |
-| Partition utilization | 56% | prefetch 55.77% (run 018), bank 55.70% (run 021) | runs 018, 021 | open |
+| Hold buffers | under 10% of cell area | prefetch 5.82% (run 023), bank 3.52% (run 021), top 5.8% (run 019) | runs 023, 021, 019 | met |
+| Partition utilization | 56% | prefetch 56.23% against 56 +- 0.18 (run 023), bank not measured at the freeze outline (55.70% at the earlier one, run 021) | runs 023, 021 | open |
 | Plain channels | at most 12 um | 4.32 um | sizes | met |
-| SLVT share | at most 35% of cells | prefetch 6.48%, bank 21.46% | runs 018, 021 | met |
-| Static IR drop | 1% in a partition, 2% in the top | prefetch 0.19% (run 018), bank 0.47% (run 021) | runs 018, 021 | met in the partitions, top not judged yet |
+| SLVT share | at most 35% of cells | prefetch 6.31% (run 023), bank 21.46% (run 021) | runs 023, 021 | met |
+| Static IR drop | 1% in a partition, 2% in the top | prefetch passes in run 023, bank 0.47% (run 021) | runs 023, 021 | met in the partitions, top not judged yet |
 | Scan shift through every chain | every chain | bank 4 and prefetch 2 chains shifted with no wrong bit (run 021); the top of run 022 (retimed partition chains, distinct H-tree names) was not simulated, and its netlist of run 020 did not compile | runs 021, 022 (`make handoff-scan`) | open |
 | Four-state reset | no unknown control output | none | run 014, CI | met (RTL) |
 | Cells | about 111,000 | 105,799 synthesized (4 x 21,966, 6,110, 11,825) | synthesis | see below |
@@ -74,46 +72,41 @@ Murphi models of the bank protocol, the RTL of every level, the testbench
 (twelve runs, also at one and three fill lines and with assertions on, on
 RTL and on the synthesized netlists), mutants and coverage at every level,
 the constraints of both modes, the prefetch partition to GDS with a passing
-sign-off run, every level routed to GDS once (the top on interim views),
-the bank's routed ECO with hold met, and the project's own scan, reset, area,
+sign-off run (run 018), every level routed to GDS once (the top on interim
+views), and the project's own scan, reset, area,
 flat timing, clock and cross-boundary hold checks (`make handoff`, `make
 timing`).
 
 Open, each listed in `signoff/pending`:
 
-- Bank (run 021): setup -6.2 ps at SS on 5 endpoints that start at the
-  `release_slot` input, where one BUFx16f drives 69 set-state loads and
-  178 ps of wire reach the farthest; 17 texel pre-select pins up to 6 ps
-  over the slew limit. The routed ECO repaired both on global-route
-  parasitics, with a setup margin of 5 ps and no slew margin, which the
-  extracted parasitics did not hold. A larger margin in the ECO is the next
-  step.
-- Prefetch partition: the committed routed ECO stage ends with 114 M2
-  spacing violations between clock wires and rails, even after routing
-  every net again (run 021), where the same route converged in run 018. The
-  partition's final database is the ECO result of run 018 (SIGNOFF PASS),
-  read back from its DEF, so `make` does not rebuild it from the committed
-  files. The cause was not found.
-- Top (run 022): the grant round trip of a far request (port candidate, far
-  bank's arbiter, port station's clock-gate enable) crosses the strip twice
-  in one cycle. Run 019 routed it with the crossings launched and received
-  by buffers at both ends (-278.6 ps), and run 022 added critical-net
-  preference in the global route and double-width crossings (-258.3 ps at
-  global route). The fix is an RTL change that gives the round trip two
-  cycles (a registered grant at the arbiter, with the port's candidate held
-  one more cycle), which was not made. The top's detailed route on the
-  final views had not finished when this was written; its routed ECO, GDS,
-  sign-off run, flat timing and scan shift simulation were not run on them.
-  The slew, capacitance, LVS and hold findings of run 019 stand until then.
+- Bank (run 023): the routed ECO at the freeze outline (132 cells added,
+  275 changed, with a 20 ps setup margin on -41.7 ps) stops in pin access
+  (DRT-1231 on a fill-buffer register next to a new cell), and its route of
+  every net ends with 1,468 violations. The bank therefore has no final
+  database, views, GDS or sign-off run at this outline. The cause of the
+  pin-access stop was not found.
+- Prefetch partition (run 023): `SIGNOFF FAIL` on port skew only (5 of 412
+  port registers of the issue stage up to 57.0 ps from the mean at SS,
+  against 46.9 ps). Its routed ECO now routes clean after taking the tree
+  builder's non-default rule off the clock nets, which had caused the
+  clock-to-rail spacing violations of run 021.
+- Top (run 024): with the grant copies, the stations' enable multiplexers
+  and the replay acknowledges registered at each end, setup is -5.1 ps at
+  SS at global route, on interim partition views, at port 3's skid-buffer
+  registers. The top has not been detailed-routed, signed off or built on
+  final views since run 019; the slew, capacitance, LVS and hold findings
+  of run 019 stand until then. The copies read `credit_return` and
+  `fill_write_req` across the strip, which the bank's 375 ps output budget
+  does not cover.
 - Skew across all flops: 186.8 ps at SS in run 020 against 100 ps. The
   bank's flops spread over 85 ps and sit 35 to 66 ps after the prefetch
   partition's, so the partitions' own trees must come closer before the
   top's registers can be placed between them. The top's balance target
   comes from the partition views' clock-tree paths, and the top's registers
   arrived about 90 ps ahead of the bank's mean in flat timing (run 020).
-- Utilization: bank 55.70% (run 021) and prefetch 55.77% (run 018), against
-  56% within one grid step of width. The outline of the RTL freeze below
-  corrects both and was not applied in this pass.
+- Utilization: prefetch 56.23% at the freeze outline against 56 +- 0.18
+  (run 023), since its cells grew 1.343 times against the common 1.335.
+  The bank was not measured at this outline.
 - Mutant 28 of the bank (a pin set on an invalid way of set 6 at reset)
   survives. The victim is the lowest invalid way and the first fill writes
   the pin, so no port shows it; the RTL assertion on pinned invalid ways
@@ -132,8 +125,11 @@ Open, each listed in `signoff/pending`:
 
 Declared with this commit. The RTL is frozen at the bank's two-stage texel
 select (commit `c5c219e`, hit latency 10 cycles). After freeze an RTL change
-needs a reason from a report, a review or a failing test; the top's grant
-round trip (runs 019 and 022) is such a report. The scan outputs of run 019
+needs a reason from a report, a review or a failing test. The top's grant
+round trip (runs 019 and 022) was such a report, and commits `44425c0` and
+`1e8a1e8` changed the top's RTL for it (grant copies, station enables,
+replay acknowledges at each end) with the same behaviour at every port
+(run 024). The scan outputs of run 019
 are addressed in the flow by a retiming flop of the top on each partition
 chain (run 022), without an RTL change.
 
@@ -150,11 +146,10 @@ rules (`flow/scripts/sizes.tcl`) the outline is:
 
 With the routed areas of run 018 this outline gives 55.9% in the bank
 (56.0% with its 136 hold buffers) and 56.0% in the prefetch partition. The
-partitions of runs 018 and 019 were built two grid steps (bank, 181.440 um)
+partitions of runs 018 to 022 were built two grid steps (bank, 181.440 um)
 and one grid step (prefetch partition, 136.512 um) wider, on a die of
-375.840 x 261.360 um, with the growth of 1.35 that the sizing rules still
-hold; runs 021 and 022 kept those partitions, and the next pass applies the
-outline above.
+375.840 x 261.360 um, with a growth of 1.35. The sizing rules hold 1.335
+from run 023 on, which gave the prefetch partition 56.23%.
 
 ## Tools
 
