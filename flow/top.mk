@@ -88,8 +88,12 @@ runs/tcu_top_placed.png: $(TOP_RESULTS)/5_2_detail.odb flow/scripts/picture.py
 # Clock tree, routing and GDS
 # ---------------------------------------------------------------------------
 
+# Each view has a file of its registers' clock arrivals beside it
+TOP_BLOCK_CLOCKS := $(TOP_BLOCK_SLOW_LIBS:.lib=_clock.txt) $(TOP_BLOCK_FAST_LIBS:.lib=_clock.txt)
+
 TOP_CLOCK := $(TOP_OPEN) flow/scripts/clock_arrival.tcl flow/scripts/timing_report.tcl \
-    $(TOP_DIR)/clock_report_top.tcl $(SDC_tcu_top) $(TOP_BLOCK_SLOW_LIBS) $(TOP_BLOCK_FAST_LIBS)
+    $(TOP_DIR)/clock_report_top.tcl $(SDC_tcu_top) $(TOP_BLOCK_SLOW_LIBS) $(TOP_BLOCK_FAST_LIBS) \
+    $(TOP_BLOCK_CLOCKS)
 
 $(eval $(call stage_hash,tcu_top,5_3_cts,5_2_detail,$(TOP_CLOCK) $(TOP_DIR)/clock_top.tcl \
     $(TOP_DIR)/htree_top.tcl))
@@ -111,7 +115,8 @@ $(eval $(call top_stage_run,6_final,$(TOP_DIR)/final_top.tcl))
 # 6_final views. Its database and GDS are the top's final ones.
 TOP_FINAL := $(call flow_final,tcu_top)
 
-$(eval $(call stage_hash,tcu_top,6_eco,6_final,$(TOP_CLOCK) $(TOP_DIR)/eco_top.tcl))
+$(eval $(call stage_hash,tcu_top,6_eco,6_final,$(TOP_CLOCK) $(TOP_DIR)/eco_top.tcl \
+    flow/scripts/eco_route.tcl))
 $(call flow_hash,tcu_top,6_eco): $(TOP_RESULTS)/6_final.odb
 $(TOP_FINAL)/6_final.odb: $(call flow_hash,tcu_top,6_eco)
 	@rm -f $@

@@ -22,12 +22,45 @@ set ::clock_tree_built 1
 read_sdc $::env(TCU_SDC)
 set_propagated_clock [all_clocks]
 
+# extract_parasitics stores the parasitics in the database only; the timer
+# reads them from a SPEF. Without it, every view written before run 025 had
+# no wire delay: the prefetch partition's registers' mean clock arrival read
+# 169.6 ps at SS without the SPEF and 200.1 ps with it.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef_path $::env(RESULTS_DIR)/abstract_$corner.spef
+write_spef $spef_path
+read_spef $spef_path
+file delete $spef_path
 
 set name $::env(DESIGN_NAME)
 write_timing_model -library_name ${name}_$corner -cell_name $name \
     $::env(RESULTS_DIR)/${name}_$corner.lib
+
+# The view's clock-tree paths (min and max over every sink) are scalars,
+# and the top, balanced to their midpoint, clocked its registers about 90 ps
+# ahead of the bank's in flat timing (run 020). The registers' mean, least
+# and greatest arrival from the clock pin go to a file of their own for the
+# top's balance. They are measured with the constraints' driving cell on the
+# clock pin, whose slew adds 12 ps to the prefetch partition's mean at SS;
+# that mean is the one that the port budgets count from.
+set ::env(TCU_ABSTRACT) 0
+read_sdc $::env(TCU_SDC)
+set_propagated_clock [all_clocks]
+set clock [lindex [all_clocks] 0]
+lassign [::clock_arrival::measure $clock] clock_name clock_pins clock_means
+set arrivals {}
+dict for {pin corners} $clock_pins {
+    dict for {- time} $corners { lappend arrivals [sta::time_sta_ui $time] }
+}
+if {[llength $arrivals] == 0} {
+    error "abstract: no register arrival of $clock_name"
+}
+set stream [open $::env(RESULTS_DIR)/${name}_${corner}_clock.txt w]
+puts $stream "# registers' clock arrival from the clock pin of $name at $corner, in ps, written by abstract.tcl"
+puts $stream [format "registers %d mean %.2f min %.2f max %.2f" [llength $arrivals] \
+    [mean_clock_arrival $clock] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+close $stream
 
 # ---------------------------------------------------------------------------
 # LEF

@@ -59,7 +59,11 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L \
 # points, which it moves out of the macros. The prefetch partition's 200
 # ungated registers east of its queues were driven from the queues' west
 # edge, 30 um away, which gave 116 ps of clock-pin slew at TT. Registers
-# more than 25 um from their leaf driver get a buffer beside them.
+# more than 25 um from their leaf driver get a buffer beside them. That
+# buffer is driven from the leaf driver's own input net, so that it sits
+# at the leaf driver's level of the tree: hung below the leaf driver, it
+# clocked the prefetch partition's issue-stage port registers 57 ps after
+# the mean arrival, against sign-off's port-skew limit of 46.9 ps (run 023).
 set leaf_reach 25.0
 set group_size 20.0
 set dbu [$block getDbUnitsPerMicron]
@@ -83,6 +87,7 @@ foreach net [$block getNets] {
     }
     if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} { continue }
     lassign [box_center [$driver getBBox]] driver_x driver_y
+    set parent_net [[$driver findITerm A] getNet]
 
     set far {}
     foreach iterm [$net getITerms] {
@@ -120,7 +125,7 @@ foreach net [$block getNets] {
         set group_net [odb::dbNet_create $block "clknet_far_$far_groups"]
         $group_net setSigType CLOCK
         set buffer [odb::dbInst_create $block $leaf_buffer_master "clkbuf_far_$far_groups"]
-        [$buffer findITerm A] connect $net
+        [$buffer findITerm A] connect $parent_net
         [$buffer findITerm Y] connect $group_net
         foreach sink $group {
             set iterm [lindex $sink 2]
@@ -157,13 +162,37 @@ set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set sram_target [expr {$register_mean - $sram_lead}]
 set sram_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
+# The gate above a clock net: the first driver up the tree that is not a
+# buffer, or "port" for the clock pin itself.
+proc clock_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return port }
+        if {![string match BUF* [[$driver getMaster] getName]]} { return [$driver getName] }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Taps: the outputs of the tree's buffers with their arrival at SS, place
+# and gate. The SRAMs take ungated taps only. The far registers' own
+# buffers are no taps.
 set taps {}
+set all_taps {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} { continue }
+    if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_far_* [$inst getName]]} { continue }
     set output [$inst getFirstOutput]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} { continue }
     set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
-    lappend taps [list [$output getNet] [clock_arrival $pin slow]]
+    set arrival [clock_arrival $pin slow]
+    set root [clock_root [$output getNet]]
+    lassign [box_center [$inst getBBox]] x y
+    lappend all_taps [list [$output getNet] $arrival $x $y $root]
+    if {$root eq "port"} {
+        lappend taps [list [$output getNet] $arrival]
+    }
 }
 
 proc best_tap {taps offset target} {
@@ -218,6 +247,92 @@ foreach pass {1 2} {
     set branches $chosen
     estimate_parasitics -placement
 }
+
+# ---------------------------------------------------------------------------
+# Far registers by arrival
+# ---------------------------------------------------------------------------
+
+# A far register's buffer adds its own delay and wire to the tap's. Driven
+# from the leaf driver's input net, the prefetch partition's issue-stage
+# port registers still arrived 38 ps after the mean by placement estimate
+# (sign-off read 8 ps more on the routed layout in run 023, against a port
+# skew limit of 46.9 ps). Each far buffer therefore takes, as for the SRAMs,
+# the tap under the same clock gate within 40 um that brings its registers
+# closest to the registers' mean arrival. The taps' arrivals step by about
+# 60 ps between tree levels there, so the registers end within about 30 ps
+# of the mean by placement estimate.
+set far_reach 40.0
+
+# Registers' mean arrival behind a far buffer and its input pin
+proc far_sinks_arrival {inst} {
+    set sinks {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        lappend sinks [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slow]
+    }
+    if {[llength $sinks] == 0} { return "" }
+    return [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks]}]
+}
+
+# Each round measures every far buffer on its present tap, keeps the
+# measured miss, and moves the buffer to the unmeasured tap that the
+# measured delay from tap to registers puts closest to the mean. After
+# three rounds every buffer goes back to the tap measured best.
+set far_buffers [lmap inst [$block getInsts] {
+    if {![string match clkbuf_far_* [$inst getName]]} { continue }
+    set inst
+}]
+array set far_measured {}
+foreach round {1 2 3} {
+    foreach inst $far_buffers {
+        set input [$inst findITerm A]
+        set in_net [$input getNet]
+        set sink_mean [far_sinks_arrival $inst]
+        if {$sink_mean eq ""} { continue }
+        set name [$inst getName]
+        lappend far_measured($name) [list [expr {abs($sink_mean - $register_mean)}] $in_net $sink_mean]
+        puts [format "far branch %d: %-16s on %-28s registers at %6.1f ps, mean %6.1f ps" \
+            $round $name [$in_net getName] $sink_mean $register_mean]
+        if {$round == 3} { continue }
+
+        set driver ""
+        foreach iterm [$in_net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        set offset [expr {$sink_mean - [clock_arrival $driver_pin slow]}]
+        set root [clock_root $in_net]
+        set tried [lmap entry $far_measured($name) {lindex $entry 1}]
+        lassign [box_center [$inst getBBox]] x y
+        set best ""
+        foreach tap $all_taps {
+            lassign $tap net arrival tap_x tap_y tap_root
+            if {$tap_root ne $root || $net in $tried} { continue }
+            if {abs($tap_x - $x) + abs($tap_y - $y) > $far_reach * $dbu} { continue }
+            set miss [expr {abs($arrival + $offset - $register_mean)}]
+            if {$best eq "" || $miss < [lindex $best 0]} {
+                set best [list $miss $net]
+            }
+        }
+        if {$best ne ""} {
+            $input disconnect
+            $input connect [lindex $best 1]
+        }
+    }
+    estimate_parasitics -placement
+}
+foreach inst $far_buffers {
+    set name [$inst getName]
+    if {![info exists far_measured($name)]} { continue }
+    lassign [lindex [lsort -real -index 0 $far_measured($name)] 0] miss net arrival
+    set input [$inst findITerm A]
+    if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+    }
+    puts [format "far branch: %-16s on %-28s registers at %6.1f ps" $name [$net getName] $arrival]
+}
+estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
 # Constraints on the built tree

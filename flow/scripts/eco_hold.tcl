@@ -137,6 +137,28 @@ proc destroy_wires {nets} {
     }
 }
 
+# Signal nets of a cell and of every cell whose outline comes within
+# $reach um of it.
+proc access_neighbour_nets {block inst reach} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set r [expr {round($reach * $dbu)}]
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $r}]
+    set y0 [expr {[$box yMin] - $r}]
+    set x1 [expr {[$box xMax] + $r}]
+    set y1 [expr {[$box yMax] + $r}]
+    set nets [dict create]
+    foreach other [$block getInsts] {
+        set b [$other getBBox]
+        if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} { continue }
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets $net 1 }
+        }
+    }
+    return [dict keys $nets]
+}
+
 proc route_eco {} {
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
         -output_maze $::env(RESULTS_DIR)/maze.log \
@@ -175,7 +197,39 @@ if {[llength $changed] > 0} {
     puts "eco: [llength $changed] new or resized cells, wires of [dict size $touched] nets removed"
     destroy_wires [dict keys $touched]
 
-    if {[catch route_eco message]} {
+    # A pin-access stop names a pin on a net that was not touched. Its
+    # cell's nets and those of the cells within 2 um lose their wires too,
+    # and the route runs again, up to six times. The bank's ECO of run 023
+    # stopped so on a fill-buffer register next to a new cell, and its
+    # route of every net then ended with 1,468 violations.
+    # The error carries only its code, so the route's messages are kept
+    # (tee) to find the pin.
+    set route_log ""
+    set stopped [catch {tee -variable route_log route_eco} message]
+    set access_round 0
+    while {$stopped && [incr access_round] <= 6} {
+        set pins [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $route_log]
+        set nets {}
+        foreach {- pin_inst} $pins {
+            set inst [$block findInst $pin_inst]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $pin_inst]]
+            }
+            if {$inst eq "NULL"} {
+                puts "eco: cell $pin_inst of the pin-access stop not found"
+                continue
+            }
+            puts "eco: pin-access stop at [$inst getName], round $access_round"
+            lappend nets {*}[access_neighbour_nets $block $inst 2.0]
+        }
+        if {[llength $nets] == 0} { break }
+        set nets [lsort -unique $nets]
+        puts "eco: wires of [llength $nets] nets around the stop removed"
+        destroy_wires $nets
+        set route_log ""
+        set stopped [catch {tee -variable route_log route_eco} message]
+    }
+    if {$stopped} {
         puts "eco: detailed route stopped ($message), routing every net again"
         destroy_wires [$block getNets]
         route_eco

@@ -71,6 +71,29 @@ global_route -congestion_iterations 50 \
     -congestion_report_file $::env(REPORTS_DIR)/5_4_congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 
+# The repair times the nets that it changes on placement estimates. On the
+# bank its setup repair ended at +0.02 ps, and the new route then read
+# -46.3 ps at SS: park-queue clock-gate enables behind a net of 102 loads,
+# and SRAM address pins. Setup is repaired again on each new route, with a
+# margin for the drift from global to detailed route (-32.4 ps at global
+# route became -41.7 ps routed in run 023), up to two more rounds.
+set setup_margin 10
+foreach round {1 2} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "global route: setup %.1f ps (worst corner) before repair round %d" $worst $round]
+    if {$worst >= $setup_margin} { break }
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $::env(TNS_END_PERCENT)
+    unset_dont_use [get_lib_cells */HB*]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
+    set_dont_use [get_lib_cells */HB*]
+    global_connect
+    detailed_placement
+    check_placement -verbose
+    global_route -congestion_iterations 50 \
+        -congestion_report_file $::env(REPORTS_DIR)/5_4_congestion_repair_$round.rpt -verbose
+    estimate_parasitics -global_routing
+}
+
 check_supplies legal
 check_constraints
 save_stage 5_4_grt.odb

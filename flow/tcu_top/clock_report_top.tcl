@@ -32,6 +32,29 @@ proc partition_latency {master corner} {
     error "no $corner view of $master among $::env($variable)"
 }
 
+# Registers' mean, least and greatest clock arrival inside a partition,
+# from its clock pin at one corner, in ps, as the partition's abstract
+# wrote them beside its view. The view's clock-tree paths run about 80 ps
+# under the registers' mean (prefetch partition, SS).
+proc partition_registers {master corner} {
+    set variable [expr {$corner eq "slow" ? "TOP_BLOCK_SLOW_LIBS" : "TOP_BLOCK_FAST_LIBS"}]
+    foreach file $::env($variable) {
+        if {![string match ${master}_* [file tail $file]]} { continue }
+        set clock_file [file rootname $file]_clock.txt
+        if {![file exists $clock_file]} {
+            error "no register arrivals of $master at $corner ($clock_file)"
+        }
+        set stream [open $clock_file]
+        set text [read $stream]
+        close $stream
+        if {![regexp {registers \d+ mean ([-0-9.]+) min ([-0-9.]+) max ([-0-9.]+)} $text -> mean least greatest]} {
+            error "cannot read $clock_file"
+        }
+        return [list $mean $least $greatest]
+    }
+    error "no $corner view of $master among $::env($variable)"
+}
+
 proc partition_pins {} {
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -63,8 +86,8 @@ proc end_arrivals {side corner} {
 }
 
 # Target arrival of one end's registers at one corner. Every partition's
-# path from its node to its flops (tap buffers, stubs and its own latency,
-# taken as the middle of its view's range) is averaged and added to the
+# path from its node to its flops (tap buffers, stubs and its registers'
+# mean arrival from its clock pin) is averaged and added to the
 # arrival at that end's node. The trunk itself then drops out, whose
 # placement estimate runs straight along the strip and not through the die
 # centre as it is routed. A view without a tree is left out, because its
@@ -77,7 +100,8 @@ proc register_target {side corner} {
         if {$early > 0} {
             set tap [clock_arrival [get_pins $name/clk] $corner]
             set node [clock_arrival [get_pins clk_node_$name/A] $corner]
-            lappend paths [expr {$tap - $node + ($early + $late) / 2.0}]
+            set registers [lindex [partition_registers $master $corner] 0]
+            lappend paths [expr {$tap - $node + $registers}]
         }
     }
     if {$paths eq ""} {
@@ -95,8 +119,9 @@ proc report_clock_top {stage} {
 
     # Partition taps
     puts ""
-    puts "Late arrival of the rising edge at the partitions' clock pins, and the"
-    puts "clock latency inside each partition from its view (ps)"
+    puts "Late arrival of the rising edge at the partitions' clock pins, the clock"
+    puts "latency inside each partition from its view, and its flops' least and"
+    puts "greatest arrival from the partition's own clock file (ps)"
     puts ""
     puts [format "%-8s %-12s %10s %10s %10s %10s %10s" corner partition tap "view min" "view max" "flop min" "flop max"]
     foreach corner $::flow_corners {
@@ -107,10 +132,15 @@ proc report_clock_top {stage} {
             set arrival [clock_arrival [get_pins $name/clk] $corner]
             lassign [partition_latency $master $corner] early late
             lappend taps $arrival
-            puts [format "%-8s %-12s %10.1f %10.1f %10.1f %10.1f %10.1f" $corner $name $arrival \
-                $early $late [expr {$arrival + $early}] [expr {$arrival + $late}]]
             if {$early > 0} {
-                lappend reached($corner) [expr {$arrival + $early}] [expr {$arrival + $late}]
+                lassign [partition_registers $master $corner] - least greatest
+            } else {
+                lassign {0 0} least greatest
+            }
+            puts [format "%-8s %-12s %10.1f %10.1f %10.1f %10.1f %10.1f" $corner $name $arrival \
+                $early $late [expr {$arrival + $least}] [expr {$arrival + $greatest}]]
+            if {$early > 0} {
+                lappend reached($corner) [expr {$arrival + $least}] [expr {$arrival + $greatest}]
             }
         }
         set spread($corner) [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
@@ -137,7 +167,7 @@ proc report_clock_top {stage} {
     # tree is left out, and the line says so.
     puts ""
     puts "Insertion delay and skew over the top's registers and the partitions' flops"
-    puts "as their views give them (ps)"
+    puts "as their clock files give them (ps)"
     puts ""
     puts [format "%-8s %12s %12s %12s %12s" corner insertion "top skew" "all skew" "tap spread"]
     foreach corner $::flow_corners {

@@ -6,6 +6,7 @@ set flow_corners {slow fast}
 set clock_tree_built 1
 source $::env(TCU_FLOW_SCRIPTS)/open.tcl
 source $::env(TCU_FLOW_SCRIPTS)/checks.tcl
+source $::env(TCU_FLOW_SCRIPTS)/eco_route.tcl
 foreach lib $::env(TOP_BLOCK_SLOW_LIBS) {
     read_liberty -corner slow $lib
 }
@@ -114,16 +115,17 @@ foreach inst $changed {
     }
 }
 puts "eco: [llength $changed] new or resized cells, wires of [dict size $touched] nets removed"
-foreach net [dict keys $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+destroy_wires [dict keys $touched]
 
-if {[llength $changed] > 0} {
+proc route_eco {} {
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
         -output_maze $::env(RESULTS_DIR)/maze.log \
         -droute_end_iter 64 -verbose 1
+}
+if {[llength $changed] > 0} {
+    if {[route_with_access_retry $block route_eco 6]} {
+        error "eco: detailed route stopped: $::eco_route_message"
+    }
 }
 
 # As in the main route, violations are left to sign-off's routing and DRC
