@@ -19,15 +19,15 @@ tcu_prefetch,bench_hit_latency_cycles,10
 tcu_prefetch,bench_lookups_per_cycle,4
 tcu_prefetch,bench_workload_end_ns,6577.3
 tcu_prefetch,bench_workload_start_ns,5245.3
-tcu_prefetch,cell_area_um2,1248.44
+tcu_prefetch,cell_area_um2,1210.62
 tcu_prefetch,core_area_um2,6363.88
 tcu_prefetch,die_area_um2,6760.45
 tcu_prefetch,excepted_endpoints,0
 tcu_prefetch,exceptions,2
-tcu_prefetch,hold_slack_ns,0.006154
+tcu_prefetch,hold_slack_ns,0.003448
 tcu_prefetch,period_ns,0.938
-tcu_prefetch,power_mw,16.9291
-tcu_prefetch,setup_slack_ns,0.027905
+tcu_prefetch,power_mw,16.9199
+tcu_prefetch,setup_slack_ns,0.057128
 tcu_prefetch,synth_cells,6110
 tcu_prefetch,timed_endpoints,8172
-tcu_prefetch,wire_length_um,45514
+tcu_prefetch,wire_length_um,45143.3

@@ -37,6 +37,26 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Clock gates
+# ---------------------------------------------------------------------------
+
+# The clock gates are instantiated in the RTL as the regular-Vt cell, while
+# the flops and the tree's buffers are low-Vt. A gate sits high in the tree,
+# about 145 ps before the registers that drive its enable, and the bank's
+# park-queue gate enables were its worst setup endpoints at global route
+# (run 025), where the regular cell asks 66.5 ps of setup and the low-Vt
+# one about 50 ps. Every gate takes the low-Vt cell of the same footprint.
+set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
+set swapped_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster $gate_master
+        incr swapped_gates
+    }
+}
+puts "clock gates: $swapped_gates swapped to ICGx1_ASAP7_75t_L"
+
+# ---------------------------------------------------------------------------
 # Register tree
 # ---------------------------------------------------------------------------
 

@@ -105,6 +105,17 @@ foreach inst [$block getInsts] {
         lappend kept $inst $status
     }
 }
+# New cells keep one site free on either side, so that the router reaches
+# the pins of their neighbours. Placed against untouched cells, they left
+# the bank's ECO route with a pin-access stop and then 2,000 violations
+# after five rounds (run 025).
+set new_cells [lmap inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]]} { continue }
+    get_cells [$inst getName]
+}]
+if {[llength $new_cells] > 0} {
+    set_placement_padding -left 1 -right 1 -instances $new_cells
+}
 detailed_placement
 foreach {inst status} $kept {
     $inst setPlacementStatus $status

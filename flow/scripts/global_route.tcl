@@ -74,11 +74,13 @@ estimate_parasitics -global_routing
 # The repair times the nets that it changes on placement estimates. On the
 # bank its setup repair ended at +0.02 ps, and the new route then read
 # -46.3 ps at SS: park-queue clock-gate enables behind a net of 102 loads,
-# and SRAM address pins. Setup is repaired again on each new route, with a
-# margin for the drift from global to detailed route (-32.4 ps at global
-# route became -41.7 ps routed in run 023), up to two more rounds.
-set setup_margin 10
-foreach round {1 2} {
+# and SRAM address pins (run 025). Setup is repaired again on each new route, with a
+# margin for the drift from global to detailed route, up to three more
+# rounds. With 10 ps the bank reached +7.7 ps at global route and -10.4 ps
+# routed, and its routed ECO then added 101 cells and did not route clean
+# (run 025).
+set setup_margin 20
+foreach round {1 2 3} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
     puts [format "global route: setup %.1f ps (worst corner) before repair round %d" $worst $round]
     if {$worst >= $setup_margin} { break }

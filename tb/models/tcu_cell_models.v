@@ -71,3 +71,24 @@ module ICGx1_ASAP7_75t_R (
     assign GCLK = CLK & enable_latch;
 
 endmodule
+
+// the same gate in low Vt, which the partitions' clock-tree stage puts in
+// place of the regular-Vt cell of the RTL
+module ICGx1_ASAP7_75t_L (
+    output wire GCLK,
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE
+);
+
+    reg enable_latch;
+
+    always_latch begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
