@@ -170,10 +170,26 @@ proc access_neighbour_nets {block inst reach} {
     return [dict keys $nets]
 }
 
-proc route_eco {} {
+# The first route keeps every untouched wire and is given 16 rounds; the
+# prefetch partition's ended in two. The route of every net runs on a new
+# global route and is given 64, as in the main route.
+proc route_eco {{rounds 16}} {
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
         -output_maze $::env(RESULTS_DIR)/maze.log \
-        -droute_end_iter 64 -verbose 1
+        -droute_end_iter $rounds -verbose 1
+}
+
+# Every wire is removed and the design is routed as in the main route: a
+# new global route, then the detailed route. Along the global route kept
+# from the ECO, the bank's route of every net ended with 1,468 violations
+# (run 023), and after a pin-access stop its partial route stayed at 689
+# violations from round 4 on (run 025). Routed so, the bank held at 689
+# violations as well (run 025), which points at the ECO's placement.
+proc route_all {} {
+    destroy_wires [[ord::get_db_block] getNets]
+    global_route -congestion_iterations 50 \
+        -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_all.rpt
+    route_eco 64
 }
 
 # The clock nets carry the tree builder's non-default rule. Routed again
@@ -242,12 +258,10 @@ if {[llength $changed] > 0} {
     }
     if {$stopped} {
         puts "eco: detailed route stopped ($message), routing every net again"
-        destroy_wires [$block getNets]
-        route_eco
+        route_all
     } elseif {[detailed_route_num_drvs] > 0} {
         puts "eco: [detailed_route_num_drvs] violations left, routing every net again"
-        destroy_wires [$block getNets]
-        route_eco
+        route_all
     }
 
     set violations [detailed_route_num_drvs]

@@ -14,25 +14,28 @@ partitions (`tcu_bank`), one prefetch partition (`tcu_prefetch`) and the top
 The design is **not signed off**. The RTL is frozen (section below), with
 one change after freeze that a report called for: each bank's port grant
 decision has a copy at the other end of the strip, so that no grant crosses
-the strip twice in one cycle. At global route on interim partition views
-the top then missed setup by 5.1 ps at SS, against 258.3 ps before (runs
-022 and 024). The partitions were rebuilt at the outline of the RTL freeze
-(run 023). The prefetch partition, routed with its ECO, passes every
-sign-off check but port skew (5 of 412 port registers up to 57 ps from
-the mean against 46.9 ps), and its utilization is 56.23% against 56 +-
-0.18. The bank's routed ECO stops in pin access, so the bank has no final
-database at this outline, and the top has not been built on final views.
-The figures below come from commit `1e8a1e8` (runs 023 and 024) where the
-run says so, and from earlier runs otherwise. Open items are listed below
-and in `signoff/pending`.
+the strip twice in one cycle (run 024). Run 025 rebuilt both partitions at
+the freeze outline with low-Vt clock gates, far clock buffers placed by
+arrival and a setup repair on each new global route. The prefetch
+partition is signed off (`SIGNOFF PASS`, setup +57.1 ps, hold +3.4 ps).
+The bank's routed database misses setup by 13.9 ps and has no final
+database, because its routed ECO does not route clean. The partition views
+of every run before 025 carried no wire delay; a top trial on views with
+wire delay misses setup by 177.0 ps at global route, at the bank's replay
+acknowledge input, and the top has not been built on final views. The
+figures below come from commit `63b803f` (run 025) where the run says so,
+and from earlier runs otherwise. Open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`). Runs 018 to
 022 were made with the RTL of commit `c5c219e`; runs 018 to 020 with the
 flow scripts of commits `c5c219e` to `b1d9aaa`, and runs 021 and 022 with
-those of commits `ff156cb` and `101ca1b`, as their records say; earlier runs were
-made on earlier states. Figures that rest on placement or global-route parasitics, on
+those of commits `ff156cb` and `101ca1b`, as their records say. Run 025 was
+made with the RTL of commit `1e8a1e8` and the flow scripts of commit
+`63b803f`, with the ECO's route of every net on a new global route added by
+the commit that records it; earlier runs were made on earlier states. Figures that rest on placement or global-route parasitics, on
 interim partition views or on the SRAMs' typical-only models with a 10%
 derate are estimates.
 
@@ -40,23 +43,23 @@ derate are estimates.
 |---|---|---|---|---|
 | Sustained lookups per cycle | 4 | 4.000 | bench `workload` | met (RTL) |
 | Hit latency | at most 11 cycles | 10 cycles | bench `workload` | met (RTL) |
-| Mutants caught | at least 85% | passes at every level; top 30 of 30 drawn and 20 of 20 control on the RTL with the grant copies (two mutants proven equivalent by `signoff`); prefetch passes in run 023; bank 29 of 30 (run 021) | `signoff --only mutants` | met; bank 28 and prefetch 19 and 90 argued equivalent |
+| Mutants caught | at least 85% | passes at every level; top 30 of 30 drawn and 20 of 20 control on the RTL with the grant copies (two mutants proven equivalent by `signoff`); prefetch and bank pass in run 025 | `signoff --only mutants` | met; bank 28 and prefetch 19 and 90 argued equivalent |
 | Line coverage | at least 90% | bank 100%, prefetch 99.2%, top 99.8% | `signoff --only coverage` | met |
-| Setup and hold, prefetch partition (routed ECO) | 0 ps | setup +22.9 ps at SS, hold +6.1 ps at FF (stage figures); sign-off slack passes | run 023 | met |
-| Setup and hold, bank partition | 0 ps | setup -41.7 ps at SS, hold -7.7 ps at FF, routed before its ECO, which stops in pin access at the freeze outline; -6.2 ps and +5.8 ps after the ECO at the earlier outline (run 021) | run 023 | open |
+| Setup and hold, prefetch partition (routed ECO) | 0 ps | setup +57.1 ps at SS, hold +3.4 ps; `SIGNOFF PASS` | run 025 | met |
+| Setup and hold, bank partition | 0 ps | setup -13.9 ps at SS (12 endpoints), hold +4.8 ps, sign-off figures of the routed database before the ECO, which does not route clean; 268 pins over the slew limit and port skew 51.2 ps in the same run | run 025 | open |
 | Setup and hold, top (routed, interim views) | 0 ps | setup -278.6 ps at SS, hold -38.2 ps at SS and -27.1 ps at FF | run 019 | open |
-| Setup and hold, top with the grant copies | 0 ps | setup -5.1 ps at SS and +87.5 ps at FF, hold +4.1 ps at SS and +2.1 ps at FF, at global route after repair on interim partition views (estimate); -258.3 ps at SS before the change (run 022) | run 024 | open |
+| Setup and hold, top with the grant copies | 0 ps | setup -177.0 ps at SS at global route after repair on views with wire delay (trial, interim bank views), at the bank's replay acknowledge input; -5.1 ps in run 024 on views without wire delay | run 025 | open |
 | Setup and hold, flat with extracted parasitics | 0 ps | setup -278.6 ps at SS and -107.0 ps at FF, hold +14.3 ps at SS and -11.9 ps at FF | run 020 (`make timing-flat`) | open |
 | Cross-boundary hold, SS and FF | 0 ps | top to bank -11.9 ps at FF, every other boundary at least +27.4 ps | run 020 (`make timing-hold`) | open |
 | Insertion delay | at most 595 ps | 548.8 ps at SS | run 020 (`make timing-clock`) | met |
 | Skew across all flops | at most 100 ps | 186.8 ps at SS, 135.8 ps at FF | run 020 (`make timing-clock`) | open |
 | Tap arrival spread, SS and FF | at most 20 ps | 3.3 ps and 3.3 ps | run 020 (`make timing-clock`) | met |
-| Hold buffers | under 10% of cell area | prefetch 5.82% (run 023), bank 3.52% (run 021), top 5.8% (run 019) | runs 023, 021, 019 | met |
-| Partition utilization | 56% | prefetch 56.23% against 56 +- 0.18 (run 023), bank not measured at the freeze outline (55.70% at the earlier one, run 021) | runs 023, 021 | open |
+| Hold buffers | under 10% of cell area | prefetch 3.03%, bank 1.92% (before its ECO), top 5.8% (run 019) | runs 025, 019 | met |
+| Partition utilization | 56% | prefetch 55.66% against 56 +- 0.18, bank 55.51% against 56 +- 0.14 (before its ECO) | run 025 | open |
 | Plain channels | at most 12 um | 4.32 um | sizes | met |
-| SLVT share | at most 35% of cells | prefetch 6.31% (run 023), bank 21.46% (run 021) | runs 023, 021 | met |
-| Static IR drop | 1% in a partition, 2% in the top | prefetch passes in run 023, bank 0.47% (run 021) | runs 023, 021 | met in the partitions, top not judged yet |
-| Scan shift through every chain | every chain | bank 4 and prefetch 2 chains shifted with no wrong bit (run 021); the top of run 022 (retimed partition chains, distinct H-tree names) was not simulated, and its netlist of run 020 did not compile | runs 021, 022 (`make handoff-scan`) | open |
+| SLVT share | at most 35% of cells | prefetch 6.63%, bank 22.08% | run 025 | met |
+| Static IR drop | 1% in a partition, 2% in the top | both partitions pass in run 025 (the bank before its ECO) | run 025 | met in the partitions, top not judged yet |
+| Scan shift through every chain | every chain | bank 4 and prefetch 2 chains shifted with no wrong bit (run 025); the top of run 022 (retimed partition chains, distinct H-tree names) was not simulated, and its netlist of run 020 did not compile | runs 025, 022 (`make handoff-scan`) | open |
 | Four-state reset | no unknown control output | none | run 014, CI | met (RTL) |
 | Cells | about 111,000 | 105,799 synthesized (4 x 21,966, 6,110, 11,825) | synthesis | see below |
 | SRAM macros | 35 | 35 | RTL | met |
@@ -72,41 +75,45 @@ Murphi models of the bank protocol, the RTL of every level, the testbench
 (twelve runs, also at one and three fill lines and with assertions on, on
 RTL and on the synthesized netlists), mutants and coverage at every level,
 the constraints of both modes, the prefetch partition to GDS with a passing
-sign-off run (run 018), every level routed to GDS once (the top on interim
+sign-off run (runs 018 and 025), every level routed to GDS once (the top on interim
 views), and the project's own scan, reset, area,
 flat timing, clock and cross-boundary hold checks (`make handoff`, `make
 timing`).
 
 Open, each listed in `signoff/pending`:
 
-- Bank (run 023): the routed ECO at the freeze outline (132 cells added,
-  275 changed, with a 20 ps setup margin on -41.7 ps) stops in pin access
-  (DRT-1231 on a fill-buffer register next to a new cell), and its route of
-  every net ends with 1,468 violations. The bank therefore has no final
-  database, views, GDS or sign-off run at this outline. The cause of the
-  pin-access stop was not found.
-- Prefetch partition (run 023): `SIGNOFF FAIL` on port skew only (5 of 412
-  port registers of the issue stage up to 57.0 ps from the mean at SS,
-  against 46.9 ps). Its routed ECO now routes clean after taking the tree
-  builder's non-default rule off the clock nets, which had caused the
-  clock-to-rail spacing violations of run 021.
-- Top (run 024): with the grant copies, the stations' enable multiplexers
-  and the replay acknowledges registered at each end, setup is -5.1 ps at
-  SS at global route, on interim partition views, at port 3's skid-buffer
-  registers. The top has not been detailed-routed, signed off or built on
-  final views since run 019; the slew, capacitance, LVS and hold findings
-  of run 019 stand until then. The copies read `credit_return` and
-  `fill_write_req` across the strip, which the bank's 375 ps output budget
-  does not cover.
+- Bank (run 025): the routed database misses setup by 13.9 ps at SS (12
+  endpoints), 268 pins exceed the 320 ps slew limit and one fill-buffer
+  register is 51.2 ps from the mean (port skew, limit 46.9 ps); hold, DRC,
+  LVS, IR drop and every other check pass. Its routed ECO (49 cells new or
+  resized) stops in pin access on the same fill-buffer register as in run
+  023, and both its partial route and its route of every net on a new
+  global route hold at 689 violations. The cause was not found, so the
+  bank has no final database, views or GDS from the committed flow.
+- Prefetch partition (run 025): signed off. Its utilization is 55.66%
+  against 56 +- 0.18.
+- Top: every partition view before run 025 was written without wire delay
+  (the abstract extracted parasitics without reading them), so the top's
+  figures of runs 012 to 024 that rest on views are optimistic. A trial on
+  views with wire delay (run 025, interim bank views) misses setup by 177.0
+  ps at global route into the bank's replay acknowledge input, whose east
+  end crosses the strip to a merging gate next to bank 0, and by 63.9 ps
+  into a bank scan input. The top has not been detailed-routed, signed off
+  or built on final views since run 019; the slew, capacitance, LVS and
+  hold findings of run 019 stand until then. The copies read
+  `credit_return` and `fill_write_req` across the strip, which the bank's
+  375 ps output budget does not cover.
 - Skew across all flops: 186.8 ps at SS in run 020 against 100 ps. The
   bank's flops spread over 85 ps and sit 35 to 66 ps after the prefetch
   partition's, so the partitions' own trees must come closer before the
   top's registers can be placed between them. The top's balance target
   comes from the partition views' clock-tree paths, and the top's registers
   arrived about 90 ps ahead of the bank's mean in flat timing (run 020).
-- Utilization: prefetch 56.23% at the freeze outline against 56 +- 0.18
-  (run 023), since its cells grew 1.343 times against the common 1.335.
-  The bank was not measured at this outline.
+- Utilization: prefetch 55.66% and bank 55.51% (before its ECO) in run
+  025 against 56% within one grid step. With low-Vt clock gates and the
+  repair on each route, the cells grew 1.296 and 1.277 times against the
+  1.335 of the sizing rule, which also leaves out the tap cells (25.5 and
+  70.7 um2).
 - Mutant 28 of the bank (a pin set on an invalid way of set 6 at reset)
   survives. The victim is the lowest invalid way and the first fill writes
   the pin, so no port shows it; the RTL assertion on pinned invalid ways
@@ -149,7 +156,8 @@ With the routed areas of run 018 this outline gives 55.9% in the bank
 partitions of runs 018 to 022 were built two grid steps (bank, 181.440 um)
 and one grid step (prefetch partition, 136.512 um) wider, on a die of
 375.840 x 261.360 um, with a growth of 1.35. The sizing rules hold 1.335
-from run 023 on, which gave the prefetch partition 56.23%.
+from run 023 on, which gave the prefetch partition 56.23%; run 025 gave
+55.66% and 55.51% (section above).
 
 ## Tools
 
