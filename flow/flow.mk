@@ -132,11 +132,18 @@ $(call stage_run,$1,6_final,5_4_grt,detail_route.tcl)
 
 # Hold repair on the routed database, written as the ECO variant's own
 # 6_final views. Its database and GDS are the partition's final ones.
+# When the ECO's own route does not end clean, it leaves its placed
+# database, which is routed again in a new session.
 $(call stage_hash,$1,6_eco,6_final,$(STAGE_TCL) flow/scripts/eco_hold.tcl \
+    flow/scripts/eco_finish.tcl flow/scripts/eco_reroute.tcl flow/scripts/eco_route.tcl \
     flow/scripts/clock_arrival.tcl flow/scripts/timing_report.tcl)
 $(call flow_final,$1)/6_final.odb: $(call flow_hash,$1,6_eco) $(call flow_results,$1)/6_final.odb
-	@rm -f $$@
+	@rm -f $$@ $$(@D)/6_eco_placed.odb
 	$(call orfs,$1) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco
+	@if [ ! -f $$@ ] && [ -f $$(@D)/6_eco_placed.odb ]; then \
+	    $(call orfs,$1) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_reroute.tcl \
+	        RUN_LOG_NAME_STEM=6_eco_reroute; \
+	fi
 	@test -f $$@
 
 # The flow's own stream-out merges the cells' GDS into the routed DEF. The

@@ -171,25 +171,23 @@ proc access_neighbour_nets {block inst reach} {
 }
 
 # The first route keeps every untouched wire and is given 16 rounds; the
-# prefetch partition's ended in two. The route of every net runs on a new
-# global route and is given 64, as in the main route.
+# prefetch partition's ended in two.
 proc route_eco {{rounds 16}} {
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
         -output_maze $::env(RESULTS_DIR)/maze.log \
         -droute_end_iter $rounds -verbose 1
 }
 
-# Every wire is removed and the design is routed as in the main route: a
-# new global route, then the detailed route. Along the global route kept
-# from the ECO, the bank's route of every net ended with 1,468 violations
-# (run 023), and after a pin-access stop its partial route stayed at 689
-# violations from round 4 on (run 025). Routed so, the bank held at 689
-# violations as well (run 025), which points at the ECO's placement.
-proc route_all {} {
-    destroy_wires [[ord::get_db_block] getNets]
-    global_route -congestion_iterations 50 \
-        -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_all.rpt
-    route_eco 64
+# When the route that keeps the untouched wires stops or ends with
+# violations, the placed database is saved and the stage routes it again in
+# a new session (eco_reroute.tcl), every wire removed, on a new global
+# route. Routed so in the ECO's own session, the bank held at 689
+# violations (run 025), as did its partial route; the same placed database
+# routed in a new session went below 10 violations in six rounds.
+proc reroute_in_new_session {} {
+    write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+    puts "eco: placed database saved for the route of every net in a new session"
+    exit 0
 }
 
 # The clock nets carry the tree builder's non-default rule. Routed again
@@ -258,10 +256,10 @@ if {[llength $changed] > 0} {
     }
     if {$stopped} {
         puts "eco: detailed route stopped ($message), routing every net again"
-        route_all
+        reroute_in_new_session
     } elseif {[detailed_route_num_drvs] > 0} {
         puts "eco: [detailed_route_num_drvs] violations left, routing every net again"
-        route_all
+        reroute_in_new_session
     }
 
     set violations [detailed_route_num_drvs]
@@ -273,42 +271,4 @@ if {[llength $changed] > 0} {
     }
 }
 
-# ---------------------------------------------------------------------------
-# Fill
-# ---------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_supplies legal
-save_stage 6_final.odb
-
-# ---------------------------------------------------------------------------
-# Views
-# ---------------------------------------------------------------------------
-
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}
-            || [regexp {^(TAPCELL|FILLER)} [$master getName]]} {
-            lappend physical_only [$master getName]
-        }
-    }
-}
-write_def $::env(RESULTS_DIR)/6_final.def
-write_verilog -remove_cells $physical_only $::env(RESULTS_DIR)/6_final.v
-
-# ---------------------------------------------------------------------------
-# Routed timing
-# ---------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final.spef
-foreach corner $flow_corners {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-
-set report_stage 6_eco
-source $::env(TCU_FLOW_SCRIPTS)/timing_report.tcl
+source $::env(TCU_FLOW_SCRIPTS)/eco_finish.tcl
