@@ -125,35 +125,58 @@ in pin access on the same register as in run 023:
    eco: wires of 179 nets around the stop removed
    eco: 689 violations left, routing every net again
 
-The second route held at 689 violations from its fourth round on. The
-route of every net on a new global route started at 12,036 violations and
-held at 689 again (159 shorts and 144 end-of-line keep-outs on M2, 101
-shorts on M3; 609 of them between two signal nets, such as ``net1922``
-against three neighbours at y = 40.84 um), and the run was stopped. That
-both routes end at the same count points at the placement after the ECO
-rather than at the route; the cause was not found. The bank therefore has
-no final database, views or GDS from the committed flow in this run.
-
-Sign-off was run on the routed database before the ECO, through a copy of
-the bank's configuration under ``build/`` that names that database and its
-GDS (streamed with the flow's ``do-gds``); the copy is not committed and
-its run has no record row:
+The second route held at 689 violations from its fourth round on. Routed
+again in the same session, every wire removed and on a new global route,
+it started at 12,036 violations and held at 689 again (159 shorts and 144
+end-of-line keep-outs on M2, 101 shorts on M3; 609 of them between two
+signal nets, such as ``net1922`` against three neighbours at y = 40.84 um).
+The same placed database, saved and routed in a new session in the same
+way (a scratch run), ended with 0 violations after 31 rounds. Why the
+ECO's own session holds at 689 was not found. The committed ECO stage now
+saves its placed database when its own route does not end clean and
+routes every net of it in a new session (``eco_reroute.tcl``), which
+ended with 0 violations:
 
 .. code-block:: text
 
-   FAIL  electrical   slew: 268 pins over 320 ps at SS, worst _27813_/C 365.5 ps
-   FAIL  slack        setup/func/SS: -13.9 ps, b2_line[1] to u_texel_select.odd_q[87];
-                      12 of 8078 endpoints miss
-   FAIL  clocks       port_skew/func/SS: 51.2 ps (at most 46.9),
-                      u_fill_buffer.g_line[1].low_q[247] at 278.7 ps, mean 227.5 ps
-   SIGNOFF FAIL tcu_bank_base (not signed off): 24 passed;
-   failed: slack, clocks, electrical, record
+   eco: 689 violations left, routing every net again
+   eco: placed database saved for the route of every net in a new session
+   (6_eco_reroute)  Number of violations = 0.
 
-Hold (+4.8 ps), DRC, LVS, routing, IR drop, gate-level simulation,
-equivalence, mutants, coverage and bench passed. The hand-off checks on
-the same database give hold buffers 1.92% of cell area, SLVT 22.08% of
+=============================== ========= ========= =========
+Stage                           Setup SS  Hold SS   Hold FF
+=============================== ========= ========= =========
+Bank, routed ECO                +6.6 ps   +14.0 ps  +2.6 ps
+=============================== ========= ========= =========
+
+The prefetch partition's ECO, whose own route ends clean, gave the same
+DEF and netlist with the new stage.
+
+Before the ECO had a route, sign-off was run on the routed database before
+the ECO, through a copy of the bank's configuration under ``build/`` that
+names that database and its GDS; the copy is not committed and its run has
+no record row. It failed setup (-13.9 ps at SS, 12 endpoints), slew (268
+pins over 320 ps at SS, worst 365.5 ps) and port skew (51.2 ps against
+46.9 ps, one fill-buffer register); hold, DRC, LVS, IR drop and every other
+check passed.
+
+``make signoff-tcu_bank SIGNOFF_ARGS=--record`` on the ECO database:
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 10 pins over; worst
+                      u_fill_buffer.g_line[1].u_high_gate.u_icg_odd/ENA 336.3 ps (at most 320)
+   FAIL  clocks       port_skew/func/SS: 62.7 ps (at most 46.9),
+                      u_fill_buffer.g_line[1].low_q[247] at 305.3 ps, mean 242.6 ps;
+                      1 of 1837 port registers over (TT 56.0 ps, FF 52.4 ps)
+   SIGNOFF FAIL tcu_bank (not signed off): 25 passed; failed: clocks, electrical
+   setup_slack_ns=0.0066 hold_slack_ns=0.002642
+
+Setup, hold, DRC, LVS, routing, IR drop, gate-level simulation,
+equivalence, mutants and every other check passed. The hand-off checks on
+the ECO database give hold buffers 1.95% of cell area, SLVT 22.12% of
 cells, scan shift through all four chains with no wrong bit, and
-utilization 55.51% against 56 +- 0.14 (cells 1.277 times the synthesized
+utilization 55.54% against 56 +- 0.14 (cells 1.280 times the synthesized
 area).
 
 6. Top trial on the new views
@@ -194,8 +217,7 @@ registers were balanced to 403.4 ps (west) and 437.9 ps (east) at SS.
 7. Not done
 ===========
 
-The bank's ECO, final views, GDS and committed sign-off run; the top on
-final views past global route, its route, ECO, GDS and sign-off; flat
+The top on the bank's final views past global route, its route, ECO, GDS and sign-off; flat
 timing, clock and cross-boundary hold checks on routed databases of this
 run. The top's crossing into ``replay_ack`` and the scan input of bank 3
 were not repaired.

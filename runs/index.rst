@@ -47,7 +47,7 @@ Run   Level        Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow   DR
 023   tcu_bank     detailed route    -41.7     -1,386    -7.7 FF   0          0     56% util.
 023   tcu_prefetch routed ECO, GDS   +22.9     0         +6.1 FF   0          0     56.23% util.
 024   tcu_top      global route      -5.1      -8        +2.1 FF   0          \-    \-
-025   tcu_bank     detailed route    -13.9     -66       +4.8 FF   0          0     55.51% util.
+025   tcu_bank     routed ECO, GDS   +6.6      0         +2.6 FF   0          0     55.54% util.
 025   tcu_prefetch signed off        +57.1     0         +3.4 FF   0          0     55.66% util.
 025   tcu_top      global route      -177.0    -598      +4.7 FF   0          \-    \-
 ===== ============ ================= ========= ========= ========= ========== ===== ============
@@ -75,9 +75,8 @@ reads every level's final netlist and SPEF in one session.
 Run 021 gives sign-off's figures of the bank after its routed ECO. Run 022
 gives the top on the final partition views at global route after repair,
 from the flow's estimate; its detailed route had not finished. Run 025
-gives sign-off's figures of both partitions (the bank's from its routed
-database before the ECO, which did not route) and the top's trial at global
-route on the first views with wire delay.
+gives sign-off's figures of both partitions after their routed ECOs and
+the top's trial at global route on the first views with wire delay.
 
 The later placement of each partition, on the RTL that also registers the
 prefetch partition's tile inputs, gave the figures below. They come from

@@ -3,18 +3,18 @@ tcu_bank,bench_hit_latency_cycles,10
 tcu_bank,bench_lookups_per_cycle,4
 tcu_bank,bench_workload_end_ns,6577.3
 tcu_bank,bench_workload_start_ns,5245.3
-tcu_bank,cell_area_um2,3434.46
-tcu_bank,core_area_um2,17038.8
-tcu_bank,die_area_um2,17636
+tcu_bank,cell_area_um2,3378.46
+tcu_bank,core_area_um2,16956.7
+tcu_bank,die_area_um2,17552
 tcu_bank,excepted_endpoints,0
 tcu_bank,exceptions,2
-tcu_bank,hold_slack_ns,-0.011324
+tcu_bank,hold_slack_ns,0.002642
 tcu_bank,period_ns,0.938
-tcu_bank,power_mw,54.5687
-tcu_bank,setup_slack_ns,-0.010772
+tcu_bank,power_mw,54.5156
+tcu_bank,setup_slack_ns,0.0066
 tcu_bank,synth_cells,21958
 tcu_bank,timed_endpoints,16530
-tcu_bank,wire_length_um,177709
+tcu_bank,wire_length_um,174478
 tcu_prefetch,bench_hit_latency_cycles,10
 tcu_prefetch,bench_lookups_per_cycle,4
 tcu_prefetch,bench_workload_end_ns,6577.3

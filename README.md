@@ -18,9 +18,10 @@ the strip twice in one cycle (run 024). Run 025 rebuilt both partitions at
 the freeze outline with low-Vt clock gates, far clock buffers placed by
 arrival and a setup repair on each new global route. The prefetch
 partition is signed off (`SIGNOFF PASS`, setup +57.1 ps, hold +3.4 ps).
-The bank's routed database misses setup by 13.9 ps and has no final
-database, because its routed ECO does not route clean. The partition views
-of every run before 025 carried no wire delay; a top trial on views with
+The bank, routed with its ECO, passes every sign-off check but port skew
+(one fill-buffer register 62.7 ps from the mean against 46.9 ps) and slew
+(10 pins, worst 336.3 ps against 320 ps); its setup is +6.6 ps and its
+hold +2.6 ps. The partition views of every run before 025 carried no wire delay; a top trial on views with
 wire delay misses setup by 177.0 ps at global route, at the bank's replay
 acknowledge input, and the top has not been built on final views. The
 figures below come from commit `63b803f` (run 025) where the run says so,
@@ -34,8 +35,8 @@ Each figure names the run that made it (records in `runs/`). Runs 018 to
 flow scripts of commits `c5c219e` to `b1d9aaa`, and runs 021 and 022 with
 those of commits `ff156cb` and `101ca1b`, as their records say. Run 025 was
 made with the RTL of commit `1e8a1e8` and the flow scripts of commit
-`63b803f`, with the ECO's route of every net on a new global route added by
-the commit that records it; earlier runs were made on earlier states. Figures that rest on placement or global-route parasitics, on
+`63b803f`, with the ECO's route of every net in a new session added by
+commit `60f5072`; earlier runs were made on earlier states. Figures that rest on placement or global-route parasitics, on
 interim partition views or on the SRAMs' typical-only models with a 10%
 derate are estimates.
 
@@ -46,7 +47,7 @@ derate are estimates.
 | Mutants caught | at least 85% | passes at every level; top 30 of 30 drawn and 20 of 20 control on the RTL with the grant copies (two mutants proven equivalent by `signoff`); prefetch and bank pass in run 025 | `signoff --only mutants` | met; bank 28 and prefetch 19 and 90 argued equivalent |
 | Line coverage | at least 90% | bank 100%, prefetch 99.2%, top 99.8% | `signoff --only coverage` | met |
 | Setup and hold, prefetch partition (routed ECO) | 0 ps | setup +57.1 ps at SS, hold +3.4 ps; `SIGNOFF PASS` | run 025 | met |
-| Setup and hold, bank partition | 0 ps | setup -13.9 ps at SS (12 endpoints), hold +4.8 ps, sign-off figures of the routed database before the ECO, which does not route clean; 268 pins over the slew limit and port skew 51.2 ps in the same run | run 025 | open |
+| Setup and hold, bank partition | 0 ps | setup +6.6 ps at SS, hold +2.6 ps after the routed ECO; `SIGNOFF FAIL` on port skew (62.7 ps) and slew (10 pins) only | run 025 | met (timing); sign-off open |
 | Setup and hold, top (routed, interim views) | 0 ps | setup -278.6 ps at SS, hold -38.2 ps at SS and -27.1 ps at FF | run 019 | open |
 | Setup and hold, top with the grant copies | 0 ps | setup -177.0 ps at SS at global route after repair on views with wire delay (trial, interim bank views), at the bank's replay acknowledge input; -5.1 ps in run 024 on views without wire delay | run 025 | open |
 | Setup and hold, flat with extracted parasitics | 0 ps | setup -278.6 ps at SS and -107.0 ps at FF, hold +14.3 ps at SS and -11.9 ps at FF | run 020 (`make timing-flat`) | open |
@@ -54,11 +55,11 @@ derate are estimates.
 | Insertion delay | at most 595 ps | 548.8 ps at SS | run 020 (`make timing-clock`) | met |
 | Skew across all flops | at most 100 ps | 186.8 ps at SS, 135.8 ps at FF | run 020 (`make timing-clock`) | open |
 | Tap arrival spread, SS and FF | at most 20 ps | 3.3 ps and 3.3 ps | run 020 (`make timing-clock`) | met |
-| Hold buffers | under 10% of cell area | prefetch 3.03%, bank 1.92% (before its ECO), top 5.8% (run 019) | runs 025, 019 | met |
-| Partition utilization | 56% | prefetch 55.66% against 56 +- 0.18, bank 55.51% against 56 +- 0.14 (before its ECO) | run 025 | open |
+| Hold buffers | under 10% of cell area | prefetch 3.03%, bank 1.95%, top 5.8% (run 019) | runs 025, 019 | met |
+| Partition utilization | 56% | prefetch 55.66% against 56 +- 0.18, bank 55.54% against 56 +- 0.14 | run 025 | open |
 | Plain channels | at most 12 um | 4.32 um | sizes | met |
-| SLVT share | at most 35% of cells | prefetch 6.63%, bank 22.08% | run 025 | met |
-| Static IR drop | 1% in a partition, 2% in the top | both partitions pass in run 025 (the bank before its ECO) | run 025 | met in the partitions, top not judged yet |
+| SLVT share | at most 35% of cells | prefetch 6.63%, bank 22.12% | run 025 | met |
+| Static IR drop | 1% in a partition, 2% in the top | both partitions pass in run 025 | run 025 | met in the partitions, top not judged yet |
 | Scan shift through every chain | every chain | bank 4 and prefetch 2 chains shifted with no wrong bit (run 025); the top of run 022 (retimed partition chains, distinct H-tree names) was not simulated, and its netlist of run 020 did not compile | runs 025, 022 (`make handoff-scan`) | open |
 | Four-state reset | no unknown control output | none | run 014, CI | met (RTL) |
 | Cells | about 111,000 | 105,799 synthesized (4 x 21,966, 6,110, 11,825) | synthesis | see below |
@@ -82,14 +83,13 @@ timing`).
 
 Open, each listed in `signoff/pending`:
 
-- Bank (run 025): the routed database misses setup by 13.9 ps at SS (12
-  endpoints), 268 pins exceed the 320 ps slew limit and one fill-buffer
-  register is 51.2 ps from the mean (port skew, limit 46.9 ps); hold, DRC,
-  LVS, IR drop and every other check pass. Its routed ECO (49 cells new or
-  resized) stops in pin access on the same fill-buffer register as in run
-  023, and both its partial route and its route of every net on a new
-  global route hold at 689 violations. The cause was not found, so the
-  bank has no final database, views or GDS from the committed flow.
+- Bank (run 025): after its routed ECO, `SIGNOFF FAIL` on port skew (one
+  fill-buffer register, u_fill_buffer.g_line[1].low_q[247], 62.7 ps after
+  the mean against 46.9 ps) and slew (10 pins over 320 ps at SS, worst
+  336.3 ps at a fill-buffer clock-gate enable). The ECO's own route held
+  at 689 violations, and the stage now routes every net of its placed
+  database in a new session, which ended clean; why the ECO's session
+  holds was not found.
 - Prefetch partition (run 025): signed off. Its utilization is 55.66%
   against 56 +- 0.18.
 - Top: every partition view before run 025 was written without wire delay
@@ -109,7 +109,7 @@ Open, each listed in `signoff/pending`:
   top's registers can be placed between them. The top's balance target
   comes from the partition views' clock-tree paths, and the top's registers
   arrived about 90 ps ahead of the bank's mean in flat timing (run 020).
-- Utilization: prefetch 55.66% and bank 55.51% (before its ECO) in run
+- Utilization: prefetch 55.66% and bank 55.54% in run
   025 against 56% within one grid step. With low-Vt clock gates and the
   repair on each route, the cells grew 1.296 and 1.277 times against the
   1.335 of the sizing rule, which also leaves out the tap cells (25.5 and
@@ -157,7 +157,7 @@ partitions of runs 018 to 022 were built two grid steps (bank, 181.440 um)
 and one grid step (prefetch partition, 136.512 um) wider, on a die of
 375.840 x 261.360 um, with a growth of 1.35. The sizing rules hold 1.335
 from run 023 on, which gave the prefetch partition 56.23%; run 025 gave
-55.66% and 55.51% (section above).
+55.66% and 55.54% (section above).
 
 ## Tools
 
