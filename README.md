@@ -24,7 +24,7 @@ The bank, routed with its ECO, passes every sign-off check but port skew
 hold +2.6 ps. The partition views of every run before 025 carried no wire delay; a top trial on views with
 wire delay misses setup by 177.0 ps at global route, at the bank's replay
 acknowledge input, and the top has not been built on final views. The
-figures below come from commit `63b803f` (run 025) where the run says so,
+figures below come from commits `63b803f` and `60f5072` (run 025) where the run says so,
 and from earlier runs otherwise. Open items are listed below and in
 `signoff/pending`.
 
