@@ -600,9 +600,9 @@ at 10 ns with ``scan_en`` held high. Capture cycles are timed in ``func``.
 Nothing inside is asynchronous.
 
 Every flop is a scan flop (SDFHx1, which has no asynchronous reset, so reset
-is synchronous throughout). Chains stay inside one level and each has its own
-top-level ``scan_in`` and ``scan_out`` pins, so no lock-up latch crosses a
-boundary.
+is synchronous throughout). Each chain has its own top-level ``scan_in`` and
+``scan_out`` pins, and a partition chain passes one flop of the top at each
+end, so no lock-up latch crosses a boundary.
 
 The chains are allotted as below; the chain lengths are set by the trial
 synthesis and are at most about 1,000 flops.
@@ -614,6 +614,14 @@ bank *b*    4      ``scan_in[4b+3:4b]``
 prefetch    2      ``scan_in[17:16]``
 top         4      ``scan_in[21:18]``
 =========== ====== ======================
+
+A partition chain is two flops longer at the top than inside its partition.
+Its scan input is registered once beside the west pins (``scan_in_stage_q``
+in the RTL), and its scan output passes one scan flop that the flow places
+beside its pin, so that neither crosses the die within the port budget. The
+top's own flops are walked along each logic end, west end first, and cut
+into four chains of equal length, so the third chain starts at the west end
+and crosses the strip once.
 
 Clock gates are ICGx1 cells behind the wrapper ``tcu_clock_gate``, with the
 test enable tied to ``scan_en``. They gate the wide register groups that load

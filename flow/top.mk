@@ -60,7 +60,11 @@ $(eval $(call stage_hash,tcu_top,2_floorplan,1_synth,$(TOP_DIR)/floorplan_top.tc
 $(call flow_hash,tcu_top,2_floorplan): $(TOP_RESULTS)/1_2_yosys.v
 $(eval $(call top_stage_run,2_floorplan,$(TOP_DIR)/floorplan_top.tcl))
 
-$(eval $(call stage_hash,tcu_top,3_pdn,2_floorplan,$(TOP_OPEN) $(TOP_DIR)/pdn_top.tcl))
+# The partitions' M5 obstructions, laid as routing blockages by the grid
+# stage before the top's straps
+TOP_BLOCK_M5 := $(TOP_BLOCK_LEFS:.lef=_m5_obs.txt)
+
+$(eval $(call stage_hash,tcu_top,3_pdn,2_floorplan,$(TOP_OPEN) $(TOP_DIR)/pdn_top.tcl $(TOP_BLOCK_M5)))
 $(call flow_hash,tcu_top,3_pdn): $(TOP_RESULTS)/2_floorplan.odb
 $(eval $(call top_stage_run,3_pdn,$(TOP_DIR)/pdn_top.tcl))
 
@@ -99,9 +103,6 @@ $(eval $(call stage_hash,tcu_top,5_3_cts,5_2_detail,$(TOP_CLOCK) $(TOP_DIR)/cloc
     $(TOP_DIR)/htree_top.tcl))
 $(call flow_hash,tcu_top,5_3_cts): $(TOP_RESULTS)/5_2_detail.odb
 $(eval $(call top_stage_run,5_3_cts,$(TOP_DIR)/clock_top.tcl))
-
-# The partitions' M5 obstructions, laid as routing blockages by the route stage
-TOP_BLOCK_M5 := $(TOP_BLOCK_LEFS:.lef=_m5_obs.txt)
 
 $(eval $(call stage_hash,tcu_top,5_4_grt,5_3_cts,$(TOP_CLOCK) $(TOP_DIR)/route_top.tcl $(TOP_BLOCK_M5)))
 $(call flow_hash,tcu_top,5_4_grt): $(TOP_RESULTS)/5_3_cts.odb

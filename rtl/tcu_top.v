@@ -478,6 +478,19 @@ module tcu_top (
     );
 
     // ------------------------------------------------------------------
+    // Scan input stage
+    // ------------------------------------------------------------------
+
+    // Each partition chain's scan input is registered once beside its west
+    // pin, so that the crossing to the partition has a cycle of its own in
+    // either mode. It lengthens each partition chain by one flop.
+    reg [17:0] scan_in_stage_q;
+
+    always @(posedge gpu_clk) begin
+        scan_in_stage_q <= scan_in[17:0];
+    end
+
+    // ------------------------------------------------------------------
     // Banks
     // ------------------------------------------------------------------
 
@@ -485,7 +498,7 @@ module tcu_top (
         .clk            (gpu_clk),
         .rst_n          (bank_rst_n[0]),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[3:0]),
+        .scan_in        (scan_in_stage_q[3:0]),
         .scan_out       (scan_out[3:0]),
         .req_valid      (bank_req_valid[0]),
         .req_op         (bank_req_op[1:0]),
@@ -527,7 +540,7 @@ module tcu_top (
         .clk            (gpu_clk),
         .rst_n          (bank_rst_n[1]),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[7:4]),
+        .scan_in        (scan_in_stage_q[7:4]),
         .scan_out       (scan_out[7:4]),
         .req_valid      (bank_req_valid[1]),
         .req_op         (bank_req_op[3:2]),
@@ -569,7 +582,7 @@ module tcu_top (
         .clk            (gpu_clk),
         .rst_n          (bank_rst_n[2]),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[11:8]),
+        .scan_in        (scan_in_stage_q[11:8]),
         .scan_out       (scan_out[11:8]),
         .req_valid      (bank_req_valid[2]),
         .req_op         (bank_req_op[5:4]),
@@ -611,7 +624,7 @@ module tcu_top (
         .clk            (gpu_clk),
         .rst_n          (bank_rst_n[3]),
         .scan_en        (scan_en),
-        .scan_in        (scan_in[15:12]),
+        .scan_in        (scan_in_stage_q[15:12]),
         .scan_out       (scan_out[15:12]),
         .req_valid      (bank_req_valid[3]),
         .req_op         (bank_req_op[7:6]),
@@ -657,7 +670,7 @@ module tcu_top (
         .clk          (gpu_clk),
         .rst_n        (prefetch_rst_n),
         .scan_en      (scan_en),
-        .scan_in      (scan_in[17:16]),
+        .scan_in      (scan_in_stage_q[17:16]),
         .scan_out     (scan_out[17:16]),
         .pl_valid     (pl_valid),
         .pl_data      (pl_data),

@@ -26,7 +26,8 @@ handoff_src = $1,$(call handoff_db,$1),$(call handoff_log,$1)
 
 # Each check was seen to fail once on a bad input:
 #   scan   a copy of the prefetch database with the SI pin of one flop of
-#          chain 1 disconnected, and a copy of the bank database with the
+#          chain 1 disconnected (again once the polarity came from the
+#          flushed level, run 027), and a copy of the bank database with the
 #          ends of chains 1 and 2 crossed, each read through HANDOFF_FLOW;
 #          and HANDOFF_SCAN_MAX=500, which the 893-flop chain exceeds;
 #          and a copy of the top's placement log without its line of

@@ -39,11 +39,11 @@ foreach inst [$block getInsts] {
 # Where each scan_in port enters
 # ---------------------------------------------------------------------------
 
-# A port is followed through buffers and delay cells to the first SI pin
-# of a scan flop ("flop") or to the scan_in pin of a partition. A scan flop
-# whose D and SI both come from the port, through buffers or not, is a
-# retiming flop of the top, which lengthens the chain by one flop, and is
-# followed through its QN.
+# A port is followed through buffers, inverters and delay cells to the
+# first SI pin of a scan flop ("flop") or to the scan_in pin of a
+# partition. A scan flop whose D and SI both come from the port, through
+# buffers or not, is a retiming flop of the top, which lengthens the chain
+# by one flop, and is followed through its QN.
 proc buffered_nets {net} {
     set found [list $net]
     set queue [list $net]
@@ -63,7 +63,7 @@ proc buffered_nets {net} {
                 }
                 continue
             }
-            if {![regexp {^(BUF|HB)} $master]} { continue }
+            if {![regexp {^(BUF|HB|INV)} $master]} { continue }
             set out [[$inst findITerm Y] getNet]
             if {$out ne "NULL" && $out ni $found} {
                 lappend found $out

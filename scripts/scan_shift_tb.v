@@ -62,9 +62,11 @@ module scan_shift_tb;
     // ------------------------------------------------------------------
 
     // Shift clock of 100 MHz. Each response is taken after the edge, so a
-    // chain of L flops returns bit i of the pattern at cycle i + L - 1,
-    // inverted when L is odd because every SDFHx1 drives SI of the next
-    // flop from QN.
+    // chain of L flops returns bit i of the pattern at cycle i + L - 1.
+    // Its polarity is the level that the flushing zeros leave at scan_out:
+    // every SDFHx1 drives SI of the next flop from QN, and the top's scan
+    // input stage adds an inverter behind its QN, so the length alone does
+    // not give it.
     integer chain;
     integer cycle;
     integer length;
@@ -97,7 +99,7 @@ module scan_shift_tb;
             first_error = -1;
             if (length > 0) begin
                 for (cycle = length - 1; cycle < CYCLES; cycle = cycle + 1) begin
-                    expected = stimulus[cycle - length + 1][chain] ^ length[0];
+                    expected = stimulus[cycle - length + 1][chain] ^ baseline;
                     if (response[cycle][chain] !== 1'b0 && response[cycle][chain] !== 1'b1) begin
                         unknown = unknown + 1;
                     end

@@ -28,8 +28,10 @@ ci-lock:
 # start a bench script that was still open for writing (Text file busy).
 SIGNOFF_JOBS ?= 1
 
+# Each run keeps its own folder, since a run empties its folder and the
+# default one holds the level's full sign-off run.
 $(CI_SIGNOFF): ci-signoff-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/ci/$*
 
 # ---------------------------------------------------------------------------
 # Early sign-off

@@ -8,12 +8,16 @@ BENCH_LEVELS := tcu_top tcu_bank tcu_prefetch
 .PHONY: bench check-model
 
 # Every level runs the same bench, so one failing level does not hide the
-# others. BENCH_OUT, when given, holds each level's report in its own folder.
+# others. Each level's report goes to a folder of its own under BENCH_OUT,
+# because a run empties its folder, and the default one holds the level's
+# full sign-off run.
+BENCH_OUT ?= $(BUILD)/bench/signoff
+
 bench:
 	@status=0; \
 	for level in $(BENCH_LEVELS); do \
 	    signoff run signoff/$$level.toml --only design,bench -j $(SIGNOFF_JOBS) \
-	        $(if $(BENCH_OUT),--out $(BENCH_OUT)/$$level) || status=1; \
+	        --out $(BENCH_OUT)/$$level || status=1; \
 	done; \
 	exit $$status
 

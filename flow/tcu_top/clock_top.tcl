@@ -29,15 +29,19 @@ source $::env(TCU_LEVEL_DIR)/htree_top.tcl
 detailed_placement
 
 # The H-tree stays where it was put: buffers fixed, nets and buffers held
-# from repair, and its nets on double width and spacing. The buffers in
-# place of a clock gate are left to the tree builder, which moves their
-# inputs.
+# from repair, and its nets wide on M6 and M7. The buffers in place of a
+# clock gate are left to the tree builder, which moves their inputs.
 foreach inst $htree_insts {
     $inst setPlacementStatus FIRM
 }
+
+# The deck allows no M6 or M7 wire at an even multiple of the minimum
+# width, so double width broke M6.W.3 and M7.W.3 (run 026). Three times
+# the minimum is allowed, and a wire wider than 0.032 um needs 0.072 um
+# to its neighbours, where double spacing left 0.064 (run 026).
 create_ndr -name clock_trunk \
-    -width   {M1:M3 0.018 M4:M5 0.024 M6:M7 0.064 M8:Pad 0.040} \
-    -spacing {M1:M3 0.018 M4:M5 0.024 M6:M7 0.064 M8:Pad 0.040}
+    -width   {M1:M3 0.018 M4:M5 0.024 M6:M7 0.096 M8:Pad 0.040} \
+    -spacing {M1:M3 0.018 M4:M5 0.024 M6:M7 0.096 M8:Pad 0.040}
 foreach net $htree_nets {
     set name [$net getName]
     if {![string match clk_top_* $name] && ![string match clk_direct_* $name]} {

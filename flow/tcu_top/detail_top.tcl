@@ -66,6 +66,45 @@ proc sta_pins {terms} {
     return $pins
 }
 
+# ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+
+# Every port meets one buffer (51 ports met logic in run 026), as near its
+# pin as a row allows. The north and south pins lie beyond the banks,
+# where there are no rows, so their buffers stand at the edge of the logic
+# end nearest the pin. Put at the cells that they serve instead, the west
+# pins' buffers left the reset input 103 ps of wire behind its weak driver
+# (-104 ps at global route, run 027). This comes ahead of the crossings,
+# so that a port buffer drives its crossing.
+set existing [dict create]
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
+buffer_ports -inputs -outputs
+set port_buffers 0
+foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]]} { continue }
+    set port_box ""
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+        foreach bterm [$net getBTerms] {
+            set port_box [$bterm getBBox]
+        }
+    }
+    if {$port_box eq ""} {
+        error "buffer [$inst getName] from buffer_ports has no port"
+    }
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    lassign [into_end [side_of $port_x] $port_x $port_y] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    incr port_buffers
+}
+puts "port buffers: $port_buffers"
+
 set crossings {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} { continue }

@@ -74,7 +74,7 @@ if {[llength $partitions] != 5} {
     error "expected five partition clock pins, found [llength $partitions]"
 }
 
-# Each node sits at its bank column's centre, one M6 strap pitch above the
+# Each node sits at its bank column's centre, 10.8 um above the
 # trunk, so that the trunk passes no node on its way to the die centre
 # (the trunk's guides in route_top.tcl rely on it). Above rather than below,
 # because the prefetch pin on the strip's south edge then leaves every tap

@@ -10,10 +10,11 @@ set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 # and 1 and banks 0 and 2 at the west end, ports 2 and 3, banks 1 and 3
 # and the L2 side at the east end. Each bank's copy of its grant decision
 # serves the ports at the other end and sits there, and each end keeps the
-# replay acknowledges of its own ports. The reset registers of
-# banks 1 and 3 go with their banks, and the rest of the reset unit stays
-# by its pin. The return crossbar and the fill distribution span both
-# ends, so only their registers are assigned by name.
+# replay acknowledges of its own ports. The scan input stage stays by the
+# scan pins. The reset registers of banks 1 and 3 go with their banks, and
+# the rest of the reset unit stays by its pin. The return crossbar and the
+# fill distribution span both ends, so only their registers are assigned
+# by name.
 set unit_end {
     g_bank[0].u_grant_copy/  east
     g_bank[2].u_grant_copy/  east
@@ -21,6 +22,7 @@ set unit_end {
     g_bank[3].u_grant_copy/  west
     replay_ack_west_q        west
     replay_ack_east_q        east
+    scan_in_stage_q          west
     g_port[0].               west
     g_port[1].               west
     g_port[2].               east

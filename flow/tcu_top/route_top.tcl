@@ -33,54 +33,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.0
 
-# The partitions' abstracts obstruct M1 to M4; their M5 obstruction, kept
-# in a list beside each LEF, is laid here as a routing blockage over every
-# instance, turned with it. With the obstruction in the abstract, the
-# router counted only 4 of 9 M6 tracks above it and did not converge in
-# 30 rounds; with the blockage and no M4 to M7 reserve it converged in 17
-# (run 016).
+# The partitions' abstracts obstruct M1 to M4, and their M5 obstruction is
+# laid as routing blockages by the power grid stage. With the obstruction in
+# the abstract, the router counted only 4 of 9 M6 tracks above it and did not
+# converge in 30 rounds; with the blockage and no M4 to M7 reserve it
+# converged in 17 (run 016).
 set m5 [$tech findLayer M5]
 set m5_blockages 0
-foreach lef $::env(TOP_BLOCK_LEFS) {
-    set master_name [file rootname [file tail $lef]]
-    set list_path [file rootname $lef]_m5_obs.txt
-    if {![file exists $list_path]} {
-        error "no M5 obstruction list for $master_name: $list_path"
-    }
-    set rects {}
-    set fh [open $list_path r]
-    while {[gets $fh line] >= 0} {
-        if {[string match "#*" $line] || [string trim $line] eq ""} { continue }
-        if {[llength $line] != 4 || ![string is double -strict [lindex $line 0]]} {
-            error "cannot read $list_path: $line"
-        }
-        lappend rects $line
-    }
-    close $fh
-    if {[llength $rects] == 0} {
-        error "$list_path lists no rectangle"
-    }
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $master_name} { continue }
-        set orient [$inst getOrient]
-        if {$orient ni {R0 MX MY R180}} {
-            error "[$inst getName] stands in $orient; M5 blockages are laid for R0, MX, MY and R180 only"
-        }
-        set width  [[$inst getMaster] getWidth]
-        set height [[$inst getMaster] getHeight]
-        set bbox   [$inst getBBox]
-        foreach rect $rects {
-            lassign [lmap value $rect {expr {round($value * $dbu)}}] x0 y0 x1 y1
-            if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
-            if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
-            odb::dbObstruction_create $block $m5 [expr {[$bbox xMin] + $x0}] [expr {[$bbox yMin] + $y0}] \
-                [expr {[$bbox xMin] + $x1}] [expr {[$bbox yMin] + $y1}]
-            incr m5_blockages
-        }
-    }
+foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $m5} { incr m5_blockages }
 }
 if {$m5_blockages == 0} {
-    error "no M5 blockage laid over a partition"
+    error "5_3_cts.odb has no M5 blockage over the partitions"
 }
 puts "M5 blockages over the partitions: $m5_blockages"
 
@@ -107,12 +71,15 @@ set_propagated_clock [all_clocks]
 # ---------------------------------------------------------------------------
 
 # A strip crossing cannot take a repeater over the partitions, so a
-# crossing on a failing path gets double width on M6 and M7 instead, which
-# halves its resistance. Each of the two crossings of the grant round trip
-# cost over 300 ps at SS (run 019).
+# crossing on a failing path gets a wide wire on M6 and M7 instead. Each
+# of the two crossings of the grant round trip cost over 300 ps at SS
+# (run 019). Double width broke the deck's M6.W.3 and M7.W.3, which allow
+# no even multiple of the minimum width, and its spacing broke the 0.072 um
+# that a wire wider than the minimum needs (run 026). Three times the
+# minimum width takes two thirds off the resistance.
 create_ndr -name strip_crossing \
-    -width   {M1:M3 0.018 M4:M5 0.024 M6:M7 0.064 M8:Pad 0.040} \
-    -spacing {M1:M3 0.018 M4:M5 0.024 M6:M7 0.032 M8:Pad 0.040}
+    -width   {M1:M3 0.018 M4:M5 0.024 M6:M7 0.096 M8:Pad 0.040} \
+    -spacing {M1:M3 0.018 M4:M5 0.024 M6:M7 0.072 M8:Pad 0.040}
 
 # Gives the rule to every strip crossing on a path that misses setup by
 # more than the margin, and returns how many crossings newly got it.
@@ -203,12 +170,19 @@ estimate_parasitics -global_routing
 # again on each new route, with a margin for the drift to detailed route,
 # and the crossings of paths that still fail are widened first. The top
 # gets two more rounds at most, since each route takes about ten minutes.
+# The electrical repair runs in each round too, because the new route's
+# detours load drivers that met their limits on the last one: a
+# parameter-list driver ended at 46.3 fF against 23.0 fF on a 108 um net
+# routed over 250 um (run 026).
 set setup_margin 20
 foreach round {1 2} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    puts [format "global route: setup %.1f ps (worst corner) before repair round %d" $worst $round]
-    if {$worst >= $setup_margin} { break }
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts [format "global route: setup %.1f ps (worst corner), %d slew and capacitance violations before repair round %d" \
+        $worst $electrical $round]
+    if {$worst >= $setup_margin && $electrical == 0} { break }
     widen_failing_crossings $setup_margin
+    repair_design -max_wire_length 500
     repair_timing {*}$setup_repair -setup_margin $setup_margin
     unset_dont_use [get_lib_cells */HB*]
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
@@ -282,6 +256,67 @@ puts [format "trunk guides: M6 %.2f um to the centre, M7 %.2f um up, M6 arms %.2
     [expr {($centre_x - $root_x) / double($dbu)}] [expr {abs($arm_bottom - $root_y) / double($dbu)}] \
     [expr {([tcl::mathfunc::max {*}$node_xs] - [tcl::mathfunc::min {*}$node_xs]) / double($dbu)}] \
     [expr {$tile / double($dbu)}]]
+
+# ---------------------------------------------------------------------------
+# Tap stub guides
+# ---------------------------------------------------------------------------
+
+# Each tap buffer reaches its partition's clock pin over some 75 um. The
+# router took bank 0's stub on M2 to M4 and sent the prefetch partition's
+# over bank 0, so the taps' arrivals spread over 24.3 ps where the tap
+# buffers' outputs agreed within 6.3 ps (run 026). Each stub is therefore
+# drawn again as one M6 run at the buffer's height and one M7 run along
+# the pin's column, with a stack of every layer over each of its two pins.
+proc tile_box {x y tile} {
+    set box [odb::Rect]
+    $box init [expr {$x - $tile}] [expr {$y - $tile}] [expr {$x + $tile}] [expr {$y + $tile}]
+    return $box
+}
+set layers {}
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
+    lappend layers [$tech findLayer $name]
+}
+foreach inst [$block getInsts] {
+    if {![$inst isBlock] || [string match fakeram* [[$inst getMaster] getName]]} { continue }
+    set stub [$block findNet clk_tap_[$inst getName]]
+    if {$stub eq "NULL"} {
+        error "[$inst getName] has no tap net clk_tap_[$inst getName]"
+    }
+    set driver ""
+    set load ""
+    foreach iterm [$stub getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            error "[$stub getName]: pin [[$iterm getInst] getName] has no position"
+        }
+        if {[$iterm isOutputSignal]} { set driver [list $x $y] } else { set load [list $x $y] }
+    }
+    if {$driver eq "" || $load eq "" || [llength [$stub getITerms]] != 2} {
+        error "[$stub getName] is not one buffer driving one partition pin"
+    }
+    lassign $driver driver_x driver_y
+    lassign $load pin_x pin_y
+    set pin_tiles [list [tile_box $driver_x $driver_y $tile] [tile_box $pin_x $pin_y $tile]]
+
+    foreach guide [$stub getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    foreach pin_tile $pin_tiles {
+        foreach lower [lrange $layers 0 end-1] upper [lrange $layers 1 end] {
+            odb::dbGuide_create $stub $lower $upper $pin_tile 0
+        }
+    }
+    set run_box [odb::Rect]
+    $run_box init [expr {min($driver_x, $pin_x) - $tile}] [expr {$driver_y - $tile}] \
+        [expr {max($driver_x, $pin_x) + $tile}] [expr {$driver_y + $tile}]
+    odb::dbGuide_create $stub $m6 $m7 $run_box 0
+    set column_box [odb::Rect]
+    $column_box init [expr {$pin_x - $tile}] [expr {min($driver_y, $pin_y) - $tile}] \
+        [expr {$pin_x + $tile}] [expr {max($driver_y, $pin_y) + $tile}]
+    odb::dbGuide_create $stub $m7 $m6 $column_box 0
+    puts [format "tap stub guides: %s, M6 %.2f um, M7 %.2f um" [$stub getName] \
+        [expr {abs($pin_x - $driver_x) / double($dbu)}] [expr {abs($pin_y - $driver_y) / double($dbu)}]]
+}
 
 check_supplies legal
 check_constraints

@@ -1,27 +1,37 @@
 # ---------------------------------------------------------------------------
-# scan_top.tcl : the top's own four chains, two per logic end
+# scan_top.tcl : the top's own four chains and the scan input stage
 # ---------------------------------------------------------------------------
 
 # Chains 0 to 17 belong to the partitions and pass through their own scan
-# ports. The top's flops sit in two ends 300 um apart, so each end gets two
-# chains of its own and no chain crosses the strip between its flops.
+# ports. The top's own flops sit in two ends 300 um apart and are walked
+# along a serpentine, west end first, then cut into four chains of equal
+# length. The west end holds more than two chains' worth (2,001 flops in
+# run 026, against 1,000 a chain), so the third chain starts at the west
+# end's last rows and crosses the strip once.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-set chain_ports {west {18 19} east {20 21}}
+set top_chains {18 19 20 21}
 
 # ---------------------------------------------------------------------------
 # Flops of each end along a serpentine
 # ---------------------------------------------------------------------------
 
+# The RTL's scan input stage (scan_in_stage_q) belongs to the partition
+# chains and is left out here.
 set band [expr {round(4.32 * $dbu)}]
 set middle [expr {[[$block getDieArea] xMax] / 2}]
 foreach side {west east} {
     set keyed($side) {}
 }
+set stage_flops {}
 foreach inst [$block getInsts] {
     if {![regexp {^SDFH} [[$inst getMaster] getName]]} { continue }
+    if {[regexp {^scan_in_stage_q\[([0-9]+)\]} [string map {\\ ""} [$inst getName]] -> chain]} {
+        lappend stage_flops $chain $inst
+        continue
+    }
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -83,23 +93,30 @@ proc stitch_chain {chain flops} {
     return [llength $flops]
 }
 
-set lengths {}
-foreach {side chains} $chain_ports {
-    set walk [lsort -integer -index 1 $keyed($side)]
-    set walk [lsort -integer -index 0 $walk]
-    set total [llength $walk]
-    set count [llength $chains]
-    set index 0
-    foreach chain $chains {
-        set first [expr {$index * $total / $count}]
-        set last  [expr {($index + 1) * $total / $count - 1}]
-        set flops {}
-        foreach entry [lrange $walk $first $last] {
-            lappend flops [lindex $entry 2]
-        }
-        lappend lengths "$chain $side [stitch_chain $chain $flops]"
-        incr index
+set walk {}
+foreach side {west east} {
+    set side_walk [lsort -integer -index 1 $keyed($side)]
+    foreach entry [lsort -integer -index 0 $side_walk] {
+        lappend walk [list $side [lindex $entry 2]]
     }
+}
+set total [llength $walk]
+set count [llength $top_chains]
+set lengths {}
+set index 0
+foreach chain $top_chains {
+    set first [expr {$index * $total / $count}]
+    set last  [expr {($index + 1) * $total / $count - 1}]
+    set flops {}
+    set sides {}
+    foreach entry [lrange $walk $first $last] {
+        lassign $entry side inst
+        lappend flops $inst
+        if {$side ni $sides} { lappend sides $side }
+    }
+    set label [expr {[llength $sides] == 1 ? [lindex $sides 0] : "both"}]
+    lappend lengths "$chain $label [stitch_chain $chain $flops]"
+    incr index
 }
 
 # ---------------------------------------------------------------------------
@@ -153,37 +170,40 @@ for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chai
 # A partition chain's scan input crosses up to the die's width from its
 # west pin, after an input budget of 515 ps: the east bank's inputs missed
 # setup by up to 113.0 ps at global route before repair in a trial on
-# views with wire delay (run 025). Each partition chain therefore also
-# starts on one scan flop of the top beside its pin, with D and SI both on
-# the port, so that the crossing has a cycle of its own in either mode.
+# views with wire delay (run 025). The RTL therefore registers each one
+# (scan_in_stage_q), and that flop stands beside its pin. It shifts the
+# port's bit in either mode, so its SI joins its D.
+proc from_port {net port_net} {
+    if {$net eq $port_net} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+            return [expr {[[[$iterm getInst] findITerm A] getNet] eq $port_net}]
+        }
+    }
+    return 0
+}
 set retimed_in {}
-for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+foreach {chain flop} $stage_flops {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
-    set chain_net [$bterm getNet]
-    if {$chain_net eq "NULL"} { continue }
-    set partition_pins {}
-    foreach iterm [$chain_net getITerms] {
-        if {[[$iterm getInst] isBlock]} { lappend partition_pins $iterm }
+    set d_net [[$flop findITerm D] getNet]
+    if {$bterm eq "NULL" || $d_net eq "NULL" || ![from_port $d_net [$bterm getNet]]} {
+        error "[$flop getName] does not take scan_in\[$chain\] at its D"
     }
-    if {[llength $partition_pins] == 0} { continue }
-    if {[llength $partition_pins] != [llength [$chain_net getITerms]]} {
-        error "scan_in\[$chain\] drives a partition and other cells"
+    if {[$flop getGroup] ne $west_group} {
+        error "[$flop getName] is not in the west end"
     }
-    set in_net [odb::dbNet_create $block "scan_in_retimed_$chain"]
-    foreach iterm $partition_pins {
-        $iterm disconnect
-        $iterm connect $in_net
-    }
-    set flop [odb::dbInst_create $block $retime_master "scan_in_retime_$chain"]
-    foreach {pin net} [list D $chain_net SI $chain_net SE $enable_net CLK $clock_net QN $in_net] {
-        [$flop findITerm $pin] connect $net
-    }
+    set si [$flop findITerm SI]
+    if {[$si getNet] ne "NULL"} { $si disconnect }
+    $si connect $d_net
     set pin_box [$bterm getBBox]
-    set y [expr {min(max([$pin_box yMin], $west_bottom), $west_top - [$retime_master getHeight])}]
+    set y [expr {min(max([$pin_box yMin], $west_bottom), $west_top - [[$flop getMaster] getHeight])}]
     $flop setLocation [expr {$west_left + round(2.0 * $dbu)}] $y
     $flop setPlacementStatus PLACED
-    $west_group addInst $flop
     lappend retimed_in $chain
+}
+set retimed_in [lsort -integer $retimed_in]
+if {[llength $retimed_in] != 18} {
+    error "scan input stage: [llength $retimed_in] flops found, 18 expected"
 }
 
 global_connect
