@@ -156,6 +156,23 @@ way against the requirements, the specification and the changed RTL.
        bench runs; top global route (run 024); routed top and sign-off (run
        026), where the replay acknowledges meet setup and the port-3 skid
        register, reached by the grants and the reset input, misses 17.3 ps
+   * - R3-2
+     - Each partition chain's scan input crosses up to the die's width from
+       its west pin after the 515 ps input budget, and the east bank's
+       missed setup by up to 113.0 ps (run 025). The scan flop that the flow
+       put in front of each one at the top made sign-off's equivalence and
+       RTL checks fail on all 18 partition scan inputs (run 026).
+     - medium
+     - The RTL registers each partition chain's scan input once
+       (``scan_in_stage_q``), and the flow places that flop beside its pin
+       with its SI on its D. The review of the change found the scan shift
+       check's polarity rule broken by the inverter that synthesis puts
+       behind the stage flop's QN (the check now takes each chain's polarity
+       from the level that the flushing zeros leave), placed netlists before
+       the ECO that drive each partition chain's scan output twice (open),
+       and a sentence of the specification that no longer held (fixed).
+     - Sign-off equivalence and RTL checks and ``make handoff-scan-tcu_top``
+       (run 027)
    * - R2-5
      - With two fill lines and an L2 latency of 100 cycles, most queued
        prefetches of one bank find no free fill line and are dropped.

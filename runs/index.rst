@@ -52,6 +52,8 @@ Run   Level        Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow   DR
 025   tcu_top      global route      -177.0    -598      +4.7 FF   0          \-    \-
 026   tcu_top      routed ECO, GDS   -17.3     -97       -10.2 SS  0          178   18,822 cells
 026   every level  flat timing       -65.2     -44,204   -1.6 FF   \-         \-    \-
+027   tcu_top      routed ECO, GDS   -22.2     -76       -13.7 FF  0          0     \-
+027   every level  flat timing       -92.9     -4,030    -1.3 SS   \-         \-    \-
 ===== ============ ================= ========= ========= ========= ========== ===== ============
 
 From run 008 on, hold is propagated-clock hold at the corner named, and the
@@ -79,6 +81,8 @@ gives the top on the final partition views at global route after repair,
 from the flow's estimate; its detailed route had not finished. Run 025
 gives sign-off's figures of both partitions after their routed ECOs and
 the top's trial at global route on the first views with wire delay.
+Run 027 gives sign-off's figures of the top with the scan input stage, the
+new grid and port buffers (its DRC count covers 206 of 1026 windows).
 Run 026 gives sign-off's figures of the top on the final partition views
 after its routed ECO (its DRC count covers 206 of 1026 windows and the
 three rules that stock blocks do not break), and the flat timing of every

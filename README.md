@@ -12,18 +12,22 @@ partitions (`tcu_bank`), one prefetch partition (`tcu_prefetch`) and the top
 ![Routed bank partition after its ECO (run 021): logic end and tag macros to the west, the four data macros in two pairs around their channels, the 10 um texel band below them](runs/tcu_bank_routed.png)
 
 The design is **not signed off**. The RTL is frozen (section below), with
-one change after freeze that a report called for: each bank's port grant
+two changes after freeze that reports called for: each bank's port grant
 decision has a copy at the other end of the strip, so that no grant crosses
-the strip twice in one cycle (run 024). Run 025 rebuilt both partitions at
+the strip twice in one cycle (run 024), and each partition chain's scan
+input is registered once at the top (run 027). Run 025 rebuilt both partitions at
 the freeze outline; the prefetch partition is signed off (`SIGNOFF PASS`,
 setup +57.1 ps, hold +3.4 ps), and the bank passes every sign-off check but
 port skew (one fill-buffer register 62.7 ps from the mean against 46.9 ps)
-and slew (10 pins, worst 336.3 ps against 320 ps). Run 026 built the top on
-those final views to GDS with its routed ECO: sign-off reads setup -17.3 ps
-and hold -10.2 ps at SS and fails electrical, equivalence, RTL, routing,
-DRC, IR drop and the levels check, with one LVS short open. The figures
-below come from commits `63b803f` and `60f5072` (run 025) and `2a24ff6`
-(run 026) where the run says so, and from earlier runs otherwise. Open
+and slew (10 pins, worst 336.3 ps against 320 ps). Run 027 built the top on
+those final views to GDS with its routed ECO: equivalence, RTL, DRC, LVS
+and IR drop (1.34% and 1.46%) now pass; sign-off reads setup -18.4 ps
+(and -22.2 ps at one scan output) and hold -13.7 ps at FF, and fails
+electrical (slew at the strip crossings' far ends), routing (58 spacing
+violations beside wide wires) and the levels check on the bank. The
+figures below come from commits `63b803f` and `60f5072` (run 025) and from
+the commit that adds run 027's record (top) where the run says so, and
+from earlier runs otherwise. Open
 items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -35,7 +39,8 @@ those of commits `ff156cb` and `101ca1b`, as their records say. Run 025 was
 made with the RTL of commit `1e8a1e8` and the flow scripts of commit
 `63b803f`, with the ECO's route of every net in a new session added by
 commit `60f5072`; run 026 (the top) with the same RTL and the flow scripts
-of commit `2a24ff6`; earlier runs were made on earlier states. Figures that rest on placement or global-route parasitics, on
+of commit `2a24ff6`; run 027 (the top) with the RTL and flow scripts of the
+commit that adds its record; earlier runs were made on earlier states. Figures that rest on placement or global-route parasitics, on
 interim partition views or on the SRAMs' typical-only models with a 10%
 derate are estimates.
 
@@ -47,19 +52,19 @@ derate are estimates.
 | Line coverage | at least 90% | bank 100%, prefetch 99.2%, top 99.8% | `signoff --only coverage` | met |
 | Setup and hold, prefetch partition (routed ECO) | 0 ps | setup +57.1 ps at SS, hold +3.4 ps; `SIGNOFF PASS` | run 025 | met |
 | Setup and hold, bank partition | 0 ps | setup +6.6 ps at SS, hold +2.6 ps after the routed ECO; `SIGNOFF FAIL` on port skew (62.7 ps) and slew (10 pins) only | run 025 | met (timing); sign-off open |
-| Setup and hold, top (routed ECO, final views) | 0 ps | setup -17.3 ps at SS (8 endpoints), hold -10.2 ps at SS and -10.1 ps at FF; `SIGNOFF FAIL` | run 026 | open |
-| Setup and hold, top at global route | 0 ps | setup +3.5 ps at SS, hold +1.8 ps at FF after three repair rounds (estimate); -177.0 ps in the trial of run 025 | run 026 | met (estimate) |
-| Setup and hold, flat with extracted parasitics | 0 ps | setup -65.2 ps at SS and +65.7 ps at FF, hold +14.2 ps at SS and -1.6 ps at FF | run 026 (`make timing-flat`) | open |
-| Cross-boundary hold, SS and FF | 0 ps | top to bank -0.7 ps at FF, bank to top +2.8 ps at FF, every other boundary at least +48.6 ps | run 026 (`make timing-hold`) | open |
-| Insertion delay | at most 595 ps | 596.1 ps at SS, 438.3 ps at FF | run 026 (`make timing-clock`) | open |
-| Skew across all flops | at most 100 ps | 127.5 ps at SS, 117.8 ps at FF | run 026 (`make timing-clock`) | open |
-| Tap arrival spread, SS and FF | at most 20 ps | 24.3 ps and 24.2 ps | run 026 (`make timing-clock`) | open |
-| Hold buffers | under 10% of cell area | prefetch 3.03%, bank 1.95%, top 6.53% | runs 025, 026 | met |
+| Setup and hold, top (routed ECO, final views) | 0 ps | setup -18.4 ps at SS (5 endpoints) and -22.2 ps at `scan_out[21]`, hold -8.0 ps at SS and -13.7 ps at FF; `SIGNOFF FAIL` | run 027 | open |
+| Setup and hold, top at global route | 0 ps | setup -56.6 ps at SS after two repair rounds, on the unrepaired last route (estimate) | run 027 | open (estimate) |
+| Setup and hold, flat with extracted parasitics | 0 ps | setup -92.9 ps at SS and +69.4 ps at FF, hold -1.3 ps at SS and +0.6 ps at FF | run 027 (`make timing-flat`) | open |
+| Cross-boundary hold, SS and FF | 0 ps | bank to top +2.1 ps at FF, top to bank +14.0 ps at FF, every other boundary at least +42.8 ps | run 027 (`make timing-hold`) | met |
+| Insertion delay | at most 595 ps | 588.6 ps at SS, 429.4 ps at FF | run 027 (`make timing-clock`) | met |
+| Skew across all flops | at most 100 ps | 118.9 ps at SS, 101.2 ps at FF | run 027 (`make timing-clock`) | open |
+| Tap arrival spread, SS and FF | at most 20 ps | 2.0 ps and 2.6 ps | run 027 (`make timing-clock`) | met |
+| Hold buffers | under 10% of cell area | prefetch 3.03%, bank 1.95%, top 6.17% | runs 025, 027 | met |
 | Partition utilization | 56% | prefetch 55.66% against 56 +- 0.18, bank 55.54% against 56 +- 0.14 | run 025 | open |
-| Plain channels | at most 12 um | 4.344 um | run 026 (`make handoff-area`) | met |
-| SLVT share | at most 35% of cells | prefetch 6.63%, bank 22.12%, top 26.19%, die 21.82% | runs 025, 026 | met |
-| Static IR drop | 1% in a partition, 2% in the top | both partitions pass in run 025; top 3.34% (VDD) and 3.17% (VSS) | runs 025, 026 | met in the partitions, open at the top |
-| Scan shift through every chain | every chain | all 22 chains of the top shifted from the die's pins with no wrong bit, every length as recorded; chain 19 has 1,001 flops against the check's 1,000 | runs 025, 026 (`make handoff-scan`) | open (chain length) |
+| Plain channels | at most 12 um | 4.344 um | run 027 (`make handoff-area`) | met |
+| SLVT share | at most 35% of cells | prefetch 6.63%, bank 22.12%, top 24.31%, die 21.56% | runs 025, 027 | met |
+| Static IR drop | 1% in a partition, 2% in the top | both partitions pass in run 025; top 1.34% (VDD) and 1.46% (VSS) | runs 025, 027 | met |
+| Scan shift through every chain | every chain | all 22 chains of the top shifted from the die's pins with no wrong bit, every length as recorded, longest 942 flops | runs 025, 027 (`make handoff-scan`) | met |
 | Four-state reset | no unknown control output | none | run 014, CI | met (RTL) |
 | Cells | about 111,000 | 105,799 synthesized (4 x 21,966, 6,110, 11,825) | synthesis | see below |
 | SRAM macros | 35 | 35 | RTL | met |
@@ -92,28 +97,21 @@ Open, each listed in `signoff/pending`:
   which ended clean; why the ECO's session holds was not found.
 - Prefetch partition (run 025): signed off. Its utilization is 55.66%
   against 56 +- 0.18.
-- Top (run 026): `SIGNOFF FAIL`. Setup -17.3 ps at SS (the reset input's
-  crossing to the east end's port-3 skid register, and the parameter-list
-  class registers), hold -10.2 ps (input ports into the port skid
-  registers). 1,393 pins over the slew limit, most at the far ends of strip
-  crossings (worst 1.211 ns), 60 over their capacitance limit in the
-  parameter-list decoder, and 51 ports without a buffer. The input retiming
-  flops that the flow puts on each partition chain fail equivalence and the
-  RTL check (18 partition scan inputs); DRC fails on M5 bends and on the
-  crossings' double-width wires (M6.W.3, M7.W.3); 2 M6 spacing violations
-  remain between the clock trunk and widened crossings; IR drop is 3.34%
-  against 2%; one LVS short joins VDD, VSS and two bank fill-data nets; the
-  levels check fails on the bank's own run. The copies read
-  `credit_return` and `fill_write_req` across the strip, which the bank's
-  375 ps output budget does not cover.
-- Flat timing (run 026): setup -65.2 ps at SS inside the banks, where fill
-  data and set-state inputs pass the bank's own input hold cells, driven
-  by the top's wires; hold -1.6 ps at FF.
-- Clock (run 026): insertion 596.1 ps against 595 ps, tap spread 24.3 ps
-  against 20 ps (the stubs from the tap buffers to the partition pins
-  differ; the tap buffers' outputs lie within 6.3 ps), skew 127.5 ps
-  against 100 ps.
-- Scan: the top's second west chain has 1,001 flops against 1,000.
+- Top (run 027): `SIGNOFF FAIL`. Setup -18.4 ps at SS (the reset input's
+  crossing to the east end's port skid registers) and -22.2 ps at
+  `scan_out[21]`, whose chain ends in the east end 300 um from its pin;
+  hold -13.7 ps at FF (parameter-list inputs). 1,461 pins over the slew
+  limit, most at the far ends of strip crossings (worst 1.403 ns), and 16
+  over their capacitance limit in the parameter-list decoder. 58 spacing
+  violations where the routed ECO rerouted wires beside wide wires. The
+  levels check fails on the bank's own run. The last global route is not
+  repaired. The copies read `credit_return` and `fill_write_req` across
+  the strip, which the bank's 375 ps output budget does not cover.
+- Flat timing (run 027): setup -92.9 ps at SS, from the east end's replay
+  acknowledge across the strip and a NAND2x1 beside bank 0 into the bank's
+  own input hold cell; hold -1.3 ps at SS.
+- Clock (run 027): skew 118.9 ps against 100 ps, from the banks' own
+  gated branches (each bank's flops spread about 94 ps).
 - Utilization: prefetch 55.66% and bank 55.54% in run
   025 against 56% within one grid step. With low-Vt clock gates and the
   repair on each route, the cells grew 1.296 and 1.277 times against the
@@ -143,9 +141,10 @@ round trip (runs 019 and 022) was such a report, and commits `44425c0` and
 replay acknowledges at each end) with the same behaviour at every port
 (run 024). The scan outputs of run 019
 are addressed in the flow by a retiming flop of the top on each partition
-chain (run 022), without an RTL change. Run 026 added one on each partition chain's
-input as well, which sign-off's equivalence and RTL checks reject (section
-above).
+chain (run 022), without an RTL change. Run 026 added one on each partition
+chain's input as well, which sign-off's equivalence and RTL checks
+rejected, so the top's RTL now registers each partition chain's scan input
+(`scan_in_stage_q`, run 027, design-review row R3-2); both checks pass.
 
 The outline that gives 56% utilization comes from the routed areas of run
 018: 3,524 um2 of bank cells and 1,254 um2 of prefetch cells, 1.335 and
