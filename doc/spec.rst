@@ -621,7 +621,9 @@ in the RTL), and its scan output passes one scan flop that the flow places
 beside its pin, so that neither crosses the die within the port budget. The
 top's own flops are walked along each logic end, west end first, and cut
 into four chains of equal length, so the third chain starts at the west end
-and crosses the strip once.
+and crosses the strip once. A top chain whose last flop stands in the east
+end ends on one more scan flop beside its west pin, as the partition chains
+do, so that its output does not cross the strip within the port budget.
 
 Clock gates are ICGx1 cells behind the wrapper ``tcu_clock_gate``, with the
 test enable tied to ``scan_en``. They gate the wide register groups that load

@@ -178,7 +178,7 @@ foreach crossing $crossings {
 
     # Launch buffer beside the driver
     set far_terms [concat $cells $others]
-    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins [sta_pins $far_terms] \
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [sta_pins $far_terms] \
         -location [into_end $driver_side [lindex $driver 1] [lindex $driver 2]] \
         -buffer_name crossing_launch -net_name crossing
     set_dont_touch [get_nets [sta_name [[[lindex $far_terms 0] getNet] getName]]]

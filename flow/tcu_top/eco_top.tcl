@@ -50,6 +50,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Electrical repair first. The ECO of run 027 repaired setup only, and
+# sign-off found 1,461 slew pins: scan enable and fill data nets that the
+# last global route and the detailed route lengthened after the last
+# electrical repair, besides the strip crossings' far ends. The crossings
+# themselves keep their dont-touch, so a repeater goes only on a net
+# within one end; the wire-length limit is above the die width, as in the
+# earlier stages.
+repair_design -max_wire_length 500
+
 # Setup by sizing only. A repeater on a strip crossing would stand over a
 # partition, where there are no rows. Buffers are not removed either: the
 # joined net has no global route in the incremental router, and the
@@ -107,6 +116,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 # again would leave the timer without parasitics on the joined net.
 set small_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
 set large_cell [lindex [get_lib_cells */HB2xp67_ASAP7_75t_R] 0]
+set port_hold_margin 20
 set small_cost 25
 set large_cost 55
 set setup_floor 5
@@ -115,20 +125,30 @@ set given_up [dict create]
 foreach round {1 2 3 4 5 6 7 8} {
     # Path objects do not outlive a timing update, which each insertion
     # brings, so the endpoint pins are taken first (a crash, run 026).
+    #
+    # Paths from an input port keep a larger margin: the ports into the
+    # parameter-list registers met 5 ps before the ECO's route and missed
+    # hold by 13.7 ps at FF in sign-off after it (run 027).
     set endpoints {}
-    foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
+    foreach path [find_timing_paths -path_delay min -slack_max $port_hold_margin \
             -group_path_count 1000 -endpoint_path_count 1] {
-        lappend endpoints [get_property $path endpoint]
+        set start [string map {[ \\[ ] \\]} [get_full_name [get_property $path startpoint]]]
+        set from_port [expr {[llength [get_ports -quiet $start]] > 0}]
+        set margin [expr {$from_port ? $port_hold_margin : $hold_margin}]
+        if {[get_property $path slack] < $margin} {
+            lappend endpoints [list [get_property $path endpoint] $margin]
+        }
     }
     set tried 0
-    foreach endpoint $endpoints {
+    foreach entry $endpoints {
+        lassign $entry endpoint margin
         set endpoint_name [get_full_name $endpoint]
         if {[dict exists $given_up $endpoint_name]} { continue }
         # Both properties are in the constraints' unit, ps
         set hold_slack  [get_property $endpoint slack_min]
         set setup_slack [get_property $endpoint slack_max]
-        if {$hold_slack >= $hold_margin} { continue }
-        if {$hold_margin - $hold_slack > 15 && $setup_slack - $large_cost >= $setup_floor} {
+        if {$hold_slack >= $margin} { continue }
+        if {$margin - $hold_slack > 15 && $setup_slack - $large_cost >= $setup_floor} {
             set cell $large_cell
         } elseif {$setup_slack - $small_cost >= $setup_floor} {
             set cell $small_cell
@@ -193,7 +213,24 @@ foreach inst $changed {
 foreach net [dict keys $widened] {
     dict set touched $net 1
 }
-puts "eco: [llength $changed] new or resized cells, wires of [dict size $touched] nets removed"
+
+# The router put rerouted wires at the minimum spacing beside fixed wide
+# wires, where the technology asks 0.072 um on M6 and M7: 58 spacing
+# violations in sign-off after the ECO of run 027, none before it, 30 of
+# them beside widened crossings. In the main route, where the wide nets are
+# routed with the rest, their rule's spacing held. Every widened crossing
+# is therefore routed again with the touched nets. A rule of the wide
+# wires' spacing on every rerouted net instead left 14,663 violations after
+# the first pass of the ECO's route (a scratch run on run 027's database),
+# and was dropped.
+set wide_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq $wide_rule && ![dict exists $touched $net]} {
+        dict set touched $net 1
+        incr wide_nets
+    }
+}
+puts "eco: [llength $changed] new or resized cells, $wide_nets more widened crossings, wires of [dict size $touched] nets removed"
 destroy_wires [dict keys $touched]
 
 proc route_eco {} {

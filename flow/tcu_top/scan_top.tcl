@@ -44,8 +44,12 @@ foreach inst [$block getInsts] {
 # Stitch
 # ---------------------------------------------------------------------------
 
-proc stitch_chain {chain flops} {
-    global block db
+# A chain whose last flop stands in the east end ends on one more scan flop
+# beside its west pin, with D and SI both on the chain, as the partition
+# chains do below: the last chain's output crossed 300 um from the east end
+# and missed the output budget by 22.2 ps at SS (run 027).
+proc stitch_chain {chain flops retime} {
+    global block db dbu
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     set previous [$bterm getNet]
     if {$previous eq "NULL"} {
@@ -65,9 +69,26 @@ proc stitch_chain {chain flops} {
         }
     }
 
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    if {$retime} {
+        set flop [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_L] "scan_retime_$chain"]
+        foreach pin {D SI} {
+            [$flop findITerm $pin] connect $previous
+        }
+        set west_group [$block findGroup west_logic]
+        set west_box [lindex [[$west_group getRegion] getBoundaries] 0]
+        set pin_box [$bterm getBBox]
+        set y [expr {min(max([$pin_box yMin], [$west_box yMin]), [$west_box yMax] - [[$flop getMaster] getHeight])}]
+        $flop setLocation [expr {[$west_box xMin] + round(2.0 * $dbu)}] $y
+        $flop setPlacementStatus PLACED
+        $west_group addInst $flop
+        set previous [odb::dbNet_create $block "scan_retime_${chain}_QN"]
+        [$flop findITerm QN] connect $previous
+        lappend flops $flop
+    }
+
     # The RTL ties scan_out low. The port moves to a buffer beside the last
     # flop, which keeps the port load off the flop's functional net.
-    set bterm [$block findBTerm "scan_out\[$chain\]"]
     set tie_net [$bterm getNet]
     $bterm disconnect
     if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
@@ -103,6 +124,7 @@ foreach side {west east} {
 set total [llength $walk]
 set count [llength $top_chains]
 set lengths {}
+set retimed_own {}
 set index 0
 foreach chain $top_chains {
     set first [expr {$index * $total / $count}]
@@ -115,7 +137,9 @@ foreach chain $top_chains {
         if {$side ni $sides} { lappend sides $side }
     }
     set label [expr {[llength $sides] == 1 ? [lindex $sides 0] : "both"}]
-    lappend lengths "$chain $label [stitch_chain $chain $flops]"
+    set retime [expr {[lindex $sides end] eq "east"}]
+    lappend lengths "$chain $label [stitch_chain $chain $flops $retime]"
+    if {$retime} { lappend retimed_own $chain }
     incr index
 }
 
@@ -141,6 +165,11 @@ set west_box [lindex [[$west_group getRegion] getBoundaries] 0]
 set west_left   [$west_box xMin]
 set west_bottom [$west_box yMin]
 set west_top    [$west_box yMax]
+foreach chain $retimed_own {
+    set flop [$block findInst "scan_retime_$chain"]
+    [$flop findITerm SE] connect $enable_net
+    [$flop findITerm CLK] connect $clock_net
+}
 set retimed {}
 for {set chain 0} {[$block findBTerm "scan_out\[$chain\]"] ne "NULL"} {incr chain} {
     set bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -206,7 +235,28 @@ if {[llength $retimed_in] != 18} {
     error "scan input stage: [llength $retimed_in] flops found, 18 expected"
 }
 
+# A net that has a port's name but is not the port's net is written to
+# the netlist as that port, which then has two drivers. The partition
+# chains' scan outputs keep such nets once their retiming flops take the
+# ports (sign-off's structure check, 18 nets, run 026), so they are renamed
+# here, and a check of a database from before the routed ECO reads the
+# chains as written (run 027).
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+        set new_name "[string map {[ _ ] {}} [$bterm getName]]_inner"
+        if {[$block findNet $new_name] ne "NULL"} {
+            error "scan_top: cannot rename [$net getName], $new_name exists"
+        }
+        $net rename $new_name
+        incr renamed
+    }
+}
+puts "scan_top: $renamed nets with a port's name renamed"
+
 global_connect
 puts "scan_top: chains [join $lengths {, }] flops"
 puts "scan_top: retiming flops on chains $retimed"
 puts "scan_top: input retiming flops on chains $retimed_in"
+puts "scan_top: output retiming flops on the top's own chains $retimed_own"
