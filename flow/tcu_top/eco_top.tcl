@@ -236,7 +236,7 @@ destroy_wires [dict keys $touched]
 proc route_eco {} {
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
         -output_maze $::env(RESULTS_DIR)/maze.log \
-        -droute_end_iter 64 -verbose 1
+        -droute_end_iter 40 -verbose 1
 }
 if {[dict size $touched] > 0} {
     if {[route_with_access_retry $block route_eco 6]} {

@@ -26,9 +26,13 @@ if {![grt::have_routes]} {
 set_thread_count $::env(NUM_CORES)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock M6-$::env(MAX_ROUTING_LAYER)
+# Run 028's route reached one violation at its 16th pass and kept it to
+# the 53rd, where a stubborn-tile pass ran over half an hour (the passes
+# before it took 46 minutes in all), and the route was stopped. The route
+# ends after 24 passes.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_5_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter 24 -verbose 1
 
 # The platform's technology LEF carries no antenna rules, so this finds
 # nothing on ASAP7. It stays so that a rule set that has them is honoured.

@@ -1,0 +1,182 @@
+.. ---------------------------------------------------------------------------
+.. 028-tcu_top-eco-repair.rst : the top with electrical repair in its ECO
+.. ---------------------------------------------------------------------------
+
+=============================================================
+028 Top: output flops on the top's chains, repair in the ECO
+=============================================================
+
+1. Cause
+========
+
+Run 027 left the top with these sign-off misses: 1,461 slew pins, 16
+capacitance pins, setup at ``scan_out[21]`` (the top's last chain ends in
+the east end, 300 um from its pin), hold at FF on the parameter-list
+inputs, and 58 spacing violations where the routed ECO rerouted wires
+beside wide wires. A database from before the ECO also drove the
+partition chains' scan outputs twice, because the port-name nets were
+renamed only in the ECO. This run builds the top again from placement to
+GDS on the same partition views (run 025, unchanged), with the flow
+scripts of this record's commit, on 8 threads, and runs sign-off and the
+project's checks on it. The RTL is unchanged.
+
+2. Probes on run 027's databases
+================================
+
+Each probe ran in a scratch session on run 027's databases, outside the
+flow.
+
+Slew at the crossings' far ends. Of the 1,461 slew pins in run 027's
+sign-off, 339 are crossing receive buffers' inputs and 227 fill-data
+registers' inputs that a crossing reaches directly; 728 are scan-enable
+pins, and the rest other loads. No electrical repair ran after the last
+global route. On the routed database, 602 of the 1,165 crossings exceed
+320 ps at their far end at SS in the flow's extraction. Their launch
+buffers are BUFx6f in 600 of them: a crossing's net is dont-touch, so the
+electrical repair neither buffers nor sizes it. The routes run about 300
+um on M6 and 90 um on M7 for a span of 150 to 250 um, with 20 to 160 um
+more on M2 to M5 inside the ends (five crossings read from the DEF; the
+worst, 1.5 ns, runs 570 um in all).
+
+- Launch buffer size, all 1,165 swapped on the routed database:
+  BUFx12f 495 over the limit, BUFx16f 477, BUFx24 456 (each costing 4 to
+  10 ps of setup), BUFx16f SLVT 459 with setup unchanged.
+- Wide wires: a global route of run 027's database with the 300 worst of
+  381 slow crossings widened (three times the minimum width) did not
+  converge: the router took the rule off crossings to reduce congestion
+  (GRT-0273) batch after batch, and the probe was stopped.
+
+The crossings' wire resistance, not their drivers, sets their slew, and
+the strip has no room to widen them. A crossing needs a repeater midway,
+over the prefetch partition or in the channels beside it, where the
+floorplan has no rows.
+
+Repair of the last global route in the router's incremental mode. On
+run 027's database, after a full global route (setup -26.9 ps at SS),
+``repair_design`` and ``repair_timing`` reached +11.5 ps, and the
+incremental route of the changed nets took it to -36.4 ps, with the
+slew and capacitance count unchanged (951 to 1,008). This was not taken
+into the flow.
+
+Spacing beside wide wires in the ECO. A non-default rule with the wide
+wires' spacing (0.072 um on M6 and M7) on each of the 1,020 rerouted nets
+left 14,663 violations after the first pass of the ECO's detailed route
+(4,935 in run 027's ECO), and was dropped. Routing the 16 widened
+crossings again with the touched nets instead left 7,977 after the first
+pass, and the route converged as before.
+
+3. Changes
+==========
+
+Output flops on the top's own chains (``scan_top.tcl``). A top chain whose
+last flop stands in the east end ends on one more scan flop beside its
+west pin, with D and SI both on the chain, as the partition chains do.
+Chains 20 and 21 take one each, and the chains are 941, 942, 943 and 943
+flops long. The stitch log names them on a line of its own.
+
+Port-name nets renamed at scan (``scan_top.tcl``). The partition chains'
+old scan-output nets keep a port's name once their retiming flops take
+the ports, and were renamed only in the routed ECO, so that a database
+from before the ECO drove those ports twice. The scan stage now renames
+them (18 nets); the ECO's renaming stays and finds none.
+
+Launch buffers of the crossings (``detail_top.tcl``): BUFx16f SLVT in
+place of BUFx6f, from the probe above.
+
+Routed ECO (``eco_top.tcl``):
+
+- ``repair_design`` runs first, on the extracted parasitics in the
+  router's incremental mode; the crossings keep their dont-touch.
+- Hold paths from an input port keep 20 ps of margin in the ECO's own
+  delay-cell loop, where other paths keep 5 ps: the parameter-list inputs
+  met 5 ps before the ECO's route and missed by 13.7 ps at FF in sign-off
+  after it.
+- Every widened crossing is routed again with the nets that the ECO
+  touches, so that the router keeps their rule's spacing (section 2).
+- The ECO's detailed route ends after 40 passes.
+
+Scratch ECO on run 027's routed database with these ECO changes (6
+threads, beside the flow's run): the electrical repair found 97 slew
+violations and put 31 buffers on 107 nets; the ECO changed 513 cells,
+rerouted 1,040 nets and ended with 0 route violations at its 53rd pass.
+Its extracted timing read setup -50.2 ps at SS (run 027's ECO: -21.9 ps)
+and hold +10.5 ps at SS and +1.5 ps at FF (run 027: -11.1 ps and
+-13.1 ps). The worst setup path is the reset input into the reset
+block's settle register, through a hold cell of the global-route stage
+(HB4xp67, 227.4 ps at a 167 ps slew) and one of the ECO's delay cells
+(33.7 ps), whose setup cost the loop had put at 25 ps; the next are
+parameter-list inputs through two HB4xp67 hold cells of the
+global-route stage.
+
+Detailed route (``final_top.tcl``). This run's route reached one
+violation at its 16th pass (46 minutes) and kept it; its 43rd and 46th
+passes, on stubborn tiles, took 9 and 10 minutes, and the 53rd over half
+an hour, so the route was stopped. The route now ends after 24 passes,
+and a violation that it leaves goes to sign-off's routing and DRC checks,
+as before.
+
+4. Results by stage
+===================
+
+Slack with propagated clocks, from the flow's reports (placement and
+global-route parasitics up to the global route, extracted after it).
+
+================================ ========= ========= ========= =========
+Stage                            Setup SS  TNS SS    Hold SS   Hold FF
+================================ ========= ========= ========= =========
+Clock tree                       +4.1 ps   0 ps      +11.6 ps  +2.8 ps
+Global route, first              -134.2 ps -2,459 ps +14.1 ps  +1.4 ps
+Global route, after two rounds   -35.3 ps  -84 ps    +15.2 ps  +4.8 ps
+================================ ========= ========= ========= =========
+
+The round starts read -46.6 ps and -91.2 ps (run 027: -216.4 ps first,
+-200.9 ps and -35.4 ps at the round starts, -56.6 ps at the end). The
+last route is again not repaired; its worst endpoint is port 2's skid
+register behind the reset input.
+
+Scan shift simulation (``make handoff-scan-tcu_top`` with
+``HANDOFF_STAGE_tcu_top=5_3_cts``, on this run's clock-tree database with
+the partitions' routed netlists): all 22 chains shift from the die's pins
+with no wrong or unknown bit and every length as recorded.
+
+.. code-block:: text
+
+   18     flop               941      941        0        0  ok
+   19     flop               942      942        0        0  ok
+   20     flop               943      943        0        0  ok
+   21     flop               943      943        0        0  ok
+   FIGURE scan_chains_tcu_top                          22       22 PASS
+   FIGURE scan_chain_longest_tcu_top                  943     1000 PASS
+   FIGURE scan_bit_errors_tcu_top                       0        0 PASS
+
+Run 027's database from before its ECO could not be checked this way,
+since it drove the partition chains' scan outputs twice.
+
+5. Sign-off
+===========
+
+Not run on this build: the detailed route was stopped and run again with
+the new pass limit, which left no time in the session for the routed
+ECO, the GDS and a sign-off run. The top's sign-off figures stay those
+of run 027, and every row of ``signoff/pending`` stands as run 027 left
+it.
+
+6. Own checks
+=============
+
+The scan shift simulation above. Flat timing, clock, cross-boundary hold
+and area checks were not run on this build.
+
+7. Not done
+===========
+
+- The routed ECO, GDS, sign-off and the project's timing checks of this
+  build.
+- Slew at the crossings' far ends: a crossing needs a repeater site
+  midway, which the floorplan does not give (section 2).
+- The last global route is still not repaired; repair in the router's
+  incremental mode did not hold on run 027's database (section 2).
+- The scratch ECO's setup, -50.2 ps: its delay-cell loop underrates a
+  cell's setup cost on paths through the global-route stage's hold cells.
+- The bank was not rebuilt: its scan chains still start on a gated flop,
+  and its slew after the new-session route is not repaired.

@@ -24,7 +24,11 @@ those final views to GDS with its routed ECO: equivalence, RTL, DRC, LVS
 and IR drop (1.34% and 1.46%) now pass; sign-off reads setup -18.4 ps
 (and -22.2 ps at one scan output) and hold -13.7 ps at FF, and fails
 electrical (slew at the strip crossings' far ends), routing (58 spacing
-violations beside wide wires) and the levels check on the bank. The
+violations beside wide wires) and the levels check on the bank. Run 028
+(the top again, with output flops on its own chains and electrical repair
+in its routed ECO) reached global route in this commit's session; its
+detailed route was stopped and run again, and it has no sign-off run yet,
+so the top's sign-off figures below are still run 027's. The
 figures below come from commits `63b803f` and `60f5072` (run 025) and from
 the commit that adds run 027's record (top) where the run says so, and
 from earlier runs otherwise. Open
@@ -40,7 +44,8 @@ made with the RTL of commit `1e8a1e8` and the flow scripts of commit
 `63b803f`, with the ECO's route of every net in a new session added by
 commit `60f5072`; run 026 (the top) with the same RTL and the flow scripts
 of commit `2a24ff6`; run 027 (the top) with the RTL and flow scripts of the
-commit that adds its record; earlier runs were made on earlier states. Figures that rest on placement or global-route parasitics, on
+commit that adds its record (`44782c2`); run 028 (the top, to global route
+so far) with the flow scripts of the commit that adds its record; earlier runs were made on earlier states. Figures that rest on placement or global-route parasitics, on
 interim partition views or on the SRAMs' typical-only models with a 10%
 derate are estimates.
 
@@ -53,7 +58,7 @@ derate are estimates.
 | Setup and hold, prefetch partition (routed ECO) | 0 ps | setup +57.1 ps at SS, hold +3.4 ps; `SIGNOFF PASS` | run 025 | met |
 | Setup and hold, bank partition | 0 ps | setup +6.6 ps at SS, hold +2.6 ps after the routed ECO; `SIGNOFF FAIL` on port skew (62.7 ps) and slew (10 pins) only | run 025 | met (timing); sign-off open |
 | Setup and hold, top (routed ECO, final views) | 0 ps | setup -18.4 ps at SS (5 endpoints) and -22.2 ps at `scan_out[21]`, hold -8.0 ps at SS and -13.7 ps at FF; `SIGNOFF FAIL` | run 027 | open |
-| Setup and hold, top at global route | 0 ps | setup -56.6 ps at SS after two repair rounds, on the unrepaired last route (estimate) | run 027 | open (estimate) |
+| Setup and hold, top at global route | 0 ps | setup -35.3 ps at SS after two repair rounds, on the unrepaired last route (estimate); hold +4.8 ps at FF | run 028 | open (estimate) |
 | Setup and hold, flat with extracted parasitics | 0 ps | setup -92.9 ps at SS and +69.4 ps at FF, hold -1.3 ps at SS and +0.6 ps at FF | run 027 (`make timing-flat`) | open |
 | Cross-boundary hold, SS and FF | 0 ps | bank to top +2.1 ps at FF, top to bank +14.0 ps at FF, every other boundary at least +42.8 ps | run 027 (`make timing-hold`) | met |
 | Insertion delay | at most 595 ps | 588.6 ps at SS, 429.4 ps at FF | run 027 (`make timing-clock`) | met |
@@ -64,7 +69,7 @@ derate are estimates.
 | Plain channels | at most 12 um | 4.344 um | run 027 (`make handoff-area`) | met |
 | SLVT share | at most 35% of cells | prefetch 6.63%, bank 22.12%, top 24.31%, die 21.56% | runs 025, 027 | met |
 | Static IR drop | 1% in a partition, 2% in the top | both partitions pass in run 025; top 1.34% (VDD) and 1.46% (VSS) | runs 025, 027 | met |
-| Scan shift through every chain | every chain | all 22 chains of the top shifted from the die's pins with no wrong bit, every length as recorded, longest 942 flops | runs 025, 027 (`make handoff-scan`) | met |
+| Scan shift through every chain | every chain | all 22 chains of the top shifted from the die's pins with no wrong bit, every length as recorded: longest 942 flops on run 027's routed database, 943 on run 028's clock-tree database with the output flops on the top's chains | runs 025, 027, 028 (`make handoff-scan`) | met |
 | Four-state reset | no unknown control output | none | run 014, CI | met (RTL) |
 | Cells | about 111,000 | 105,799 synthesized (4 x 21,966, 6,110, 11,825) | synthesis | see below |
 | SRAM macros | 35 | 35 | RTL | met |
@@ -97,6 +102,18 @@ Open, each listed in `signoff/pending`:
   which ended clean; why the ECO's session holds was not found.
 - Prefetch partition (run 025): signed off. Its utilization is 55.66%
   against 56 +- 0.18.
+- Top (run 028, not finished): the top's own chains that end in the east
+  end now end on a scan flop beside their west pin, the routed ECO repairs
+  slew and capacitance first and keeps 20 ps of hold margin on input-port
+  paths, and the widened crossings are rerouted with the ECO's nets. A
+  scratch ECO on run 027's database with these changes read hold +10.5 ps
+  at SS and +1.5 ps at FF, setup -50.2 ps (reset input through a
+  global-route hold cell and one of the ECO's delay cells), and routed
+  clean. Probes found that the crossings' slew comes from their wire
+  resistance (about 300 um of M6 and 90 um of M7 each): larger launch
+  buffers take 602 slow crossings to 459 at best, and widening 300 of them
+  did not route (the router dropped the rule for congestion). A crossing
+  needs a repeater site midway, which the floorplan does not have.
 - Top (run 027): `SIGNOFF FAIL`. Setup -18.4 ps at SS (the reset input's
   crossing to the east end's port skid registers) and -22.2 ps at
   `scan_out[21]`, whose chain ends in the east end 300 um from its pin;
