@@ -127,12 +127,22 @@ Stage                            Setup SS  TNS SS    Hold SS   Hold FF
 Clock tree                       +4.1 ps   0 ps      +11.6 ps  +2.8 ps
 Global route, first              -134.2 ps -2,459 ps +14.1 ps  +1.4 ps
 Global route, after two rounds   -35.3 ps  -84 ps    +15.2 ps  +4.8 ps
+Detailed route (24 passes)       -84.0 ps  -698 ps   -22.7 ps  -16.7 ps
 ================================ ========= ========= ========= =========
 
 The round starts read -46.6 ps and -91.2 ps (run 027: -216.4 ps first,
 -200.9 ps and -35.4 ps at the round starts, -56.6 ps at the end). The
 last route is again not repaired; its worst endpoint is port 2's skid
 register behind the reset input.
+
+The second detailed route (24 passes) reached one violation at its 16th
+pass and ended with it, which the stage reports and keeps for sign-off's
+routing check. Its worst setup endpoints are the port skid registers
+behind the reset input (-84.0 ps, run 027: -95.6 ps at bank 0's replay
+acknowledge) and the parameter-list registers (-69.7 ps); hold misses
+are parameter-list and return-station inputs. The taps arrived within
+6.9 ps at SS and 5.5 ps at FF, insertion 567.8 ps at SS, and skew across
+all flops read 134.5 ps and 99.4 ps, from the flow's extraction.
 
 Scan shift simulation (``make handoff-scan-tcu_top`` with
 ``HANDOFF_STAGE_tcu_top=5_3_cts``, on this run's clock-tree database with
@@ -156,8 +166,8 @@ since it drove the partition chains' scan outputs twice.
 ===========
 
 Not run on this build: the detailed route was stopped and run again with
-the new pass limit, which left no time in the session for the routed
-ECO, the GDS and a sign-off run. The top's sign-off figures stay those
+the new pass limit, which left no time in the session for a sign-off run
+after the routed ECO and the GDS. The top's sign-off figures stay those
 of run 027, and every row of ``signoff/pending`` stands as run 027 left
 it.
 

@@ -26,8 +26,9 @@ and IR drop (1.34% and 1.46%) now pass; sign-off reads setup -18.4 ps
 electrical (slew at the strip crossings' far ends), routing (58 spacing
 violations beside wide wires) and the levels check on the bank. Run 028
 (the top again, with output flops on its own chains and electrical repair
-in its routed ECO) reached global route in this commit's session; its
-detailed route was stopped and run again, and it has no sign-off run yet,
+in its routed ECO) reached detailed route (setup -84.0 ps, hold -22.7 ps,
+one route violation) in this commit's session; its first detailed route
+was stopped and run again with a pass limit, and it has no sign-off run,
 so the top's sign-off figures below are still run 027's. The
 figures below come from commits `63b803f` and `60f5072` (run 025) and from
 the commit that adds run 027's record (top) where the run says so, and
