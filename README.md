@@ -45,7 +45,7 @@ made with the RTL of commit `1e8a1e8` and the flow scripts of commit
 `63b803f`, with the ECO's route of every net in a new session added by
 commit `60f5072`; run 026 (the top) with the same RTL and the flow scripts
 of commit `2a24ff6`; run 027 (the top) with the RTL and flow scripts of the
-commit that adds its record (`44782c2`); run 028 (the top, to global route
+commit that adds its record (`44782c2`); run 028 (the top, to detailed route
 so far) with the flow scripts of the commit that adds its record; earlier runs were made on earlier states. Figures that rest on placement or global-route parasitics, on
 interim partition views or on the SRAMs' typical-only models with a 10%
 derate are estimates.
