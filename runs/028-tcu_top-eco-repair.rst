@@ -165,9 +165,13 @@ since it drove the partition chains' scan outputs twice.
 5. Sign-off
 ===========
 
-Not run on this build: the detailed route was stopped and run again with
-the new pass limit, which left no time in the session for a sign-off run
-after the routed ECO and the GDS. The top's sign-off figures stay those
+Not run on this build. The routed ECO began on this run's detailed route:
+it changed 601 cells (12 delay cells at endpoints), rerouted 1,205 nets
+with 13 more widened crossings, and stopped on a pin without access
+(DRT-1231 at ``u_fill/g_end[1].data_q[42]``); the script removed the
+wires of 354 nets around it and routed again, and that route still held
+6,722 violations at its 11th pass when the session ended it. No GDS and
+no sign-off run followed. The top's sign-off figures stay those
 of run 027, and every row of ``signoff/pending`` stands as run 027 left
 it.
 
@@ -180,7 +184,8 @@ and area checks were not run on this build.
 7. Not done
 ===========
 
-- The routed ECO, GDS, sign-off and the project's timing checks of this
+- The routed ECO (ended by the session in its second route after a
+  pin-access stop), GDS, sign-off and the project's timing checks of this
   build.
 - Slew at the crossings' far ends: a crossing needs a repeater site
   midway, which the floorplan does not give (section 2).
