@@ -116,15 +116,24 @@ $(eval $(call top_stage_run,6_final,$(TOP_DIR)/final_top.tcl))
 # 6_final views. Its database and GDS are the top's final ones.
 TOP_FINAL := $(call flow_final,tcu_top)
 
+# When the ECO's detailed route stops in pin access, eco_top.tcl saves its
+# placed database, and eco_top_reroute.tcl routes it in a new session.
 $(eval $(call stage_hash,tcu_top,6_eco,6_final,$(TOP_CLOCK) $(TOP_DIR)/eco_top.tcl \
+    $(TOP_DIR)/eco_top_route.tcl $(TOP_DIR)/eco_top_reroute.tcl $(TOP_DIR)/eco_top_finish.tcl \
     flow/scripts/eco_route.tcl))
 $(call flow_hash,tcu_top,6_eco): $(TOP_RESULTS)/6_final.odb
 $(TOP_FINAL)/6_final.odb: $(call flow_hash,tcu_top,6_eco)
-	@rm -f $@
+	@rm -f $@ $(@D)/6_eco_placed.odb
 	env TOP_BLOCK_SLOW_LIBS="$(abspath $(TOP_BLOCK_SLOW_LIBS))" \
 	    TOP_BLOCK_FAST_LIBS="$(abspath $(TOP_BLOCK_FAST_LIBS))" \
 	$(call orfs,tcu_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/$(TOP_DIR)/eco_top.tcl \
 	    RUN_LOG_NAME_STEM=6_eco
+	@if [ ! -f $@ ] && [ -f $(@D)/6_eco_placed.odb ]; then \
+	    env TOP_BLOCK_SLOW_LIBS="$(abspath $(TOP_BLOCK_SLOW_LIBS))" \
+	        TOP_BLOCK_FAST_LIBS="$(abspath $(TOP_BLOCK_FAST_LIBS))" \
+	    $(call orfs,tcu_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(ROOT)/$(TOP_DIR)/eco_top_reroute.tcl \
+	        RUN_LOG_NAME_STEM=6_eco_reroute; \
+	fi
 	@test -f $@
 
 # The flow's stream-out merges the cells' GDS and the partitions' final GDS

@@ -115,6 +115,26 @@ an hour, so the route was stopped. The route now ends after 24 passes,
 and a violation that it leaves goes to sign-off's routing and DRC checks,
 as before.
 
+ECO route in a new session (``eco_top.tcl``, ``eco_top_route.tcl``,
+``eco_top_reroute.tcl``, ``eco_top_finish.tcl``, ``top.mk``). The ECO's
+detailed route stopped in its second pass on a pin without access
+(DRT-1231 at the scan-enable pin of ``u_fill/g_end[1].data_q[42]``). The
+retry in the same session, with the wires of the 354 nets of the cells
+within 2 um of the stop removed, began from 6,633 violations before it had
+routed anything and stayed at 6,635 from its 14th pass on; it was stopped.
+A second retry that also removed every wire that the stopped route had
+been given began from the same 6,633, so the router keeps state from a
+stopped route. The ECO now saves its placed database when its route stops
+in pin access, with the wires of the stopped route's nets and of the nets
+around the stop removed, and the make recipe routes it in a new session
+and ends the ECO there. The same-session retry in the shared
+``eco_route.tcl`` is no longer called by the top; it was left unchanged,
+since that file is also an input of the partitions' ECO stage.
+
+Delay cells of the ECO (``eco_top.tcl``): each insertion now reports the
+endpoint's hold and setup slack before and after, and an endpoint whose
+setup falls under the floor gets no second cell.
+
 4. Results by stage
 ===================
 
@@ -162,36 +182,120 @@ with no wrong or unknown bit and every length as recorded.
 Run 027's database from before its ECO could not be checked this way,
 since it drove the partition chains' scan outputs twice.
 
+Routed ECO, on the extracted parasitics of the detailed route (8
+threads):
+
+- Before the ECO: setup -84.0 ps at SS (TNS -596.5 ps), hold -26.5 ps
+  at SS and -23.6 ps at FF.
+- Electrical repair: 119 slew and 23 capacitance violations found, 22
+  cells resized and 44 buffers put on 134 nets.
+- Setup repair by sizing: -84.0 ps to -23.7 ps (3 endpoints left, the
+  port skid registers behind the reset input).
+- Hold repair: 619 endpoints, 506 hold buffers, -26.5 ps to -5.1 ps.
+- Delay cells at endpoints: 12 HB1xp67 in three rounds. Each cost 23.9
+  to 31.9 ps of setup at SS (read after the insertion), against the 25 ps
+  that the loop assumes.
+- 601 new or resized cells, 13 more widened crossings, wires of 1,205
+  nets removed. The route stopped in pin access in its second pass, and
+  the new-session route (section 3) routed 1,559 nets: 11,378 violations
+  after its first pass and 0 after its 22nd, in 48 minutes.
+
+================================ ========= ========= ========= =========
+Stage                            Setup SS  TNS SS    Hold SS   Hold FF
+================================ ========= ========= ========= =========
+Routed ECO                       -65.1 ps  -427 ps   -8.7 ps   -9.2 ps
+================================ ========= ========= ========= =========
+
+The ECO's worst setup endpoints are parameter-list registers
+(``u_plist/entry0_q[26]``, -65.1 ps) and port 3's skid register behind
+the reset input (-42.0 ps). Taps within 6.9 ps at SS and 5.3 ps at FF.
+
 5. Sign-off
 ===========
 
-Not run on this build. The routed ECO began on this run's detailed route:
-it changed 601 cells (12 delay cells at endpoints), rerouted 1,205 nets
-with 13 more widened crossings, and stopped on a pin without access
-(DRT-1231 at ``u_fill/g_end[1].data_q[42]``); the script removed the
-wires of 354 nets around it and routed again, and that route still held
-6,722 violations at its 11th pass when the session ended it. No GDS and
-no sign-off run followed. The top's sign-off figures stay those
-of run 027, and every row of ``signoff/pending`` stands as run 027 left
-it.
+``signoff run signoff/tcu_top.toml --out build/signoff/tcu_top -j 6
+--record`` on this run's GDS: ``SIGNOFF FAIL`` (25 checks passed; slack
+failed; routing, electrical and levels open). Passed among others:
+equivalence, RTL, structure, crossings, parasitics, clocks, constraints,
+exceptions, gate-level simulation, mutants, coverage, power, IR drop, LVS,
+and DRC on 206 of the die's 1,026 windows.
+
+- Setup: -53.9 ps at SS, 12 endpoints missing by 243.9 ps in all, from
+  ``plist_data[26]`` to ``u_plist/entry0_q[26]``. The port's 31 fF wire
+  from the north edge brings a 255 ps slew into a hold cell of the
+  global-route stage (HB4xp67, 202.8 ps at SS), followed by one of the
+  ECO's hold buffers. Run 027's worst endpoints, the reset input into the
+  east port skid registers, no longer lead.
+- Output setup at ``scan_out[21]``: met (-22.2 ps in run 027). The row
+  for it in ``signoff/pending`` was removed.
+- Hold: -10.8 ps at SS, -12.2 ps at TT and -15.8 ps at FF, one or two
+  endpoints, ``plist_data[175]`` into ``u_plist/entry0_q[175]``.
+- Slew: 960 pins over 320 ps at SS and FF, 881 at TT (run 027: 1,461,
+  1,259, 1,312); worst ``crossing_receive10020/A`` 1.172 ns at SS.
+- Capacitance: 19 pins (run 027: 16), worst ``u_plist/_1181_/Y``
+  44.99 fF against 23.04 fF.
+- Routing: 84 M6 and 10 M7 spacing violations (run 027: 58), all
+  between wires that the ECO rerouted and the clock trunk or tap stubs
+  (``clk_trunk``, ``clk_tap_u_prefetch``, ``clk_tap_u_bank1``). None lies
+  beside a widened crossing any more, since those were rerouted with the
+  ECO's nets.
+- Levels: the bank's own run says OPEN (unchanged).
+
+Every miss stands in ``signoff/pending`` with this run's figure.
 
 6. Own checks
 =============
 
-The scan shift simulation above. Flat timing, clock, cross-boundary hold
-and area checks were not run on this build.
+On this run's final netlists and the flow's extraction (``make -k timing
+handoff-scan-tcu_top handoff-area``):
+
+.. code-block:: text
+
+   FIGURE setup_wns_SS_ps                          -130.6        0 FAIL
+   FIGURE setup_tns_SS_ps                        -91542.0        0 FAIL
+   FIGURE hold_wns_SS_ps                             -6.3        0 FAIL
+   FIGURE setup_wns_FF_ps                            63.2        0 PASS
+   FIGURE hold_wns_FF_ps                             -0.4        0 FAIL
+   FIGURE insertion_delay_SS_ps                     592.8      595 PASS
+   FIGURE flop_skew_SS_ps                           129.1      100 FAIL
+   FIGURE tap_spread_SS_ps                            7.8       20 PASS
+   FIGURE insertion_delay_FF_ps                     433.2      595 PASS
+   FIGURE flop_skew_FF_ps                           101.2      100 FAIL
+   FIGURE tap_spread_FF_ps                            6.6       20 PASS
+   FIGURE hold_bank_to_top_SS_ps                     11.5        0 PASS
+   FIGURE hold_bank_to_top_FF_ps                     -0.4        0 FAIL
+   FIGURE hold_top_to_bank_FF_ps                     12.4        0 PASS
+   FIGURE hold_prefetch_to_top_FF_ps                 30.8        0 PASS
+   FIGURE hold_top_to_prefetch_FF_ps                 83.2        0 PASS
+   FIGURE hold_area_pct_tcu_top                      6.00        <10.0 PASS
+   FIGURE slvt_cells_pct_tcu_top                    29.89       <=35.0 PASS
+   FIGURE slvt_cells_pct_die                        22.50       <=35.0 PASS
+   FIGURE plain_channel_max_um                      4.344       <=12.0 PASS
+   FIGURE scan_chains_tcu_top                          22       22 PASS
+   FIGURE scan_chain_longest_tcu_top                  943     1000 PASS
+   FIGURE scan_bit_errors_tcu_top                       0        0 PASS
+
+Flat setup misses lie inside the banks: bank 2's fill-buffer beat data
+(``u_bank2/u_fill_buffer.beat_data_q[220]``, -130.6 ps) and the set-state
+pinned registers of banks 1 and 3 (about -75 ps), whose inputs come
+through the bank's own input hold cells from the top's wires. The
+cross-boundary hold miss at FF is bank 3's ``rsp_texels[3]`` into the east
+return station, whose clock arrives 45.5 ps after the bank's register.
+The area check counts 33 delay cells that hold repair did not name
+outside the hold-buffer share.
 
 7. Not done
 ===========
 
-- The routed ECO (ended by the session in its second route after a
-  pin-access stop), GDS, sign-off and the project's timing checks of this
-  build.
 - Slew at the crossings' far ends: a crossing needs a repeater site
-  midway, which the floorplan does not give (section 2).
+  midway, which the floorplan does not give (section 2 and run 029).
+- Spacing between the ECO's rerouted wires and the clock trunk and tap
+  stubs (94 violations).
+- Parameter-list inputs: setup through the global-route stage's hold
+  cells at the ports, and hold at FF in sign-off.
 - The last global route is still not repaired; repair in the router's
   incremental mode did not hold on run 027's database (section 2).
-- The scratch ECO's setup, -50.2 ps: its delay-cell loop underrates a
-  cell's setup cost on paths through the global-route stage's hold cells.
+- The delay-cell loop's setup cost (25 ps) is under the measured 23.9 to
+  31.9 ps; it was not changed in this run.
 - The bank was not rebuilt: its scan chains still start on a gated flop,
   and its slew after the new-session route is not repaired.

@@ -54,7 +54,9 @@ Run   Level        Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow   DR
 026   every level  flat timing       -65.2     -44,204   -1.6 FF   \-         \-    \-
 027   tcu_top      routed ECO, GDS   -22.2     -76       -13.7 FF  0          0     \-
 027   every level  flat timing       -92.9     -4,030    -1.3 SS   \-         \-    \-
-028   tcu_top      detailed route    -84.0     -698      -22.7 SS  0          1     \-
+028   tcu_top      routed ECO, GDS   -53.9     -244      -15.8 FF  0          0     20,387 cells
+028   every level  flat timing       -130.6    -91,542   -6.3 SS   \-         \-    \-
+029   tcu_top      global route      -205.7    -5,593    +4.1 FF   0          \-    \-
 ===== ============ ================= ========= ========= ========= ========== ===== ============
 
 From run 008 on, hold is propagated-clock hold at the corner named, and the
@@ -84,9 +86,13 @@ gives sign-off's figures of both partitions after their routed ECOs and
 the top's trial at global route on the first views with wire delay.
 Run 027 gives sign-off's figures of the top with the scan input stage, the
 new grid and port buffers (its DRC count covers 206 of 1026 windows).
-Run 028 gives the top with output flops on its own chains at detailed
-route (its DRC column counts the router's own violations), and the probes
-on run 027's routed database that it records.
+Run 028 gives sign-off's figures of the top with output flops on its own
+chains and electrical repair in its routed ECO (DRC on 206 of 1026
+windows; its routing check found 94 spacing violations beside the clock's
+wide wires), the flat timing on its netlists, and the probes on run 027's
+routed database that it records. Run 029 gives a trial of the top with
+the strip crossings' buffers at the logic ends' facing edges, at global
+route from the flow's estimate; it was not adopted.
 Run 026 gives sign-off's figures of the top on the final partition views
 after its routed ECO (its DRC count covers 206 of 1026 windows and the
 three rules that stock blocks do not break), and the flat timing of every

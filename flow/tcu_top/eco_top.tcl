@@ -162,6 +162,18 @@ foreach round {1 2 3 4 5 6 7 8} {
                 -buffer_name eco_delay_$delay_buffers -net_name eco_delay_net_$delay_buffers} message]} {
             puts "eco: no hold buffer at $endpoint_name: $message"
             dict set given_up $endpoint_name 1
+            continue
+        }
+        # The cell's real cost, read after the insertion. A cell is not
+        # taken out again (see above), so a cost over the estimate is
+        # reported, and the endpoint gets no second cell.
+        set setup_after [get_property $endpoint slack_max]
+        set hold_after  [get_property $endpoint slack_min]
+        puts [format "eco: delay cell %s at %s: hold %.1f -> %.1f ps, setup %.1f -> %.1f ps" \
+            [$cell name] $endpoint_name $hold_slack $hold_after $setup_slack $setup_after]
+        if {$setup_after < $setup_floor} {
+            puts "warning: delay cell at $endpoint_name leaves setup at [format %.1f $setup_after] ps"
+            dict set given_up $endpoint_name 1
         }
     }
     puts "eco: round $round, [llength $endpoints] endpoints under the hold margin, $tried delay cells added"
@@ -233,93 +245,7 @@ foreach net [$block getNets] {
 puts "eco: [llength $changed] new or resized cells, $wide_nets more widened crossings, wires of [dict size $touched] nets removed"
 destroy_wires [dict keys $touched]
 
-proc route_eco {} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/maze.log \
-        -droute_end_iter 40 -verbose 1
+source $::env(TCU_LEVEL_DIR)/eco_top_route.tcl
+if {[dict size $touched] == 0 || ![eco_route_or_save $block [dict keys $touched]]} {
+    source $::env(TCU_LEVEL_DIR)/eco_top_finish.tcl
 }
-if {[dict size $touched] > 0} {
-    if {[route_with_access_retry $block route_eco 6]} {
-        error "eco: detailed route stopped: $::eco_route_message"
-    }
-}
-
-# As in the main route, violations are left to sign-off's routing and DRC
-# checks, and the count is reported here.
-set violations [detailed_route_num_drvs]
-if {$violations > 0} {
-    puts "warning: $violations routing violations remain, listed in 6_eco_route_drc.rpt"
-}
-if {![design_is_routed]} {
-    error "some nets are not routed"
-}
-
-# ---------------------------------------------------------------------------
-# Fill
-# ---------------------------------------------------------------------------
-
-# A net that has a port's name but is not the port's net is written to
-# the netlist as that port, which then has two drivers. The partition
-# chains' scan outputs kept such nets after their retiming flops took the
-# ports (sign-off's structure check, 18 nets, run 026). They are renamed.
-set renamed 0
-foreach bterm [$block getBTerms] {
-    set net [$block findNet [$bterm getName]]
-    if {$net ne "NULL" && $net ne [$bterm getNet]} {
-        set new_name "[string map {[ _ ] {}} [$bterm getName]]_inner"
-        if {[$block findNet $new_name] ne "NULL"} {
-            error "eco: cannot rename [$net getName], $new_name exists"
-        }
-        $net rename $new_name
-        incr renamed
-    }
-}
-puts "eco: $renamed nets with a port's name renamed"
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_supplies legal
-save_stage 6_final.odb
-
-# ---------------------------------------------------------------------------
-# Views
-# ---------------------------------------------------------------------------
-
-# Distinct names
-set shared_names {}
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        lappend shared_names [$net getName]
-    }
-}
-if {[llength $shared_names] > 0} {
-    error "[llength $shared_names] nets share their name with a cell: [lrange $shared_names 0 9]"
-}
-
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP}
-            || [regexp {^(TAPCELL|FILLER)} [$master getName]]} {
-            lappend physical_only [$master getName]
-        }
-    }
-}
-write_def $::env(RESULTS_DIR)/6_final.def
-write_verilog -remove_cells $physical_only $::env(RESULTS_DIR)/6_final.v
-
-# ---------------------------------------------------------------------------
-# Routed timing
-# ---------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-foreach corner $flow_corners {
-    write_spef $::env(RESULTS_DIR)/6_final_$corner.spef
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final_$corner.spef
-}
-
-set report_stage 6_eco
-source $::env(TCU_FLOW_SCRIPTS)/timing_report.tcl
-report_clock_top 6_eco
