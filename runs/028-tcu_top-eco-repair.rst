@@ -290,7 +290,8 @@ outside the hold-buffer share.
 - Slew at the crossings' far ends: a crossing needs a repeater site
   midway, which the floorplan does not give (section 2 and run 029).
 - Spacing between the ECO's rerouted wires and the clock trunk and tap
-  stubs (94 violations).
+  stubs (94 violations); run 030 routes every wide net again with the
+  ECO's nets and clears them.
 - Parameter-list inputs: setup through the global-route stage's hold
   cells at the ports, and hold at FF in sign-off.
 - The last global route is still not repaired; repair in the router's

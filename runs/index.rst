@@ -57,6 +57,8 @@ Run   Level        Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow   DR
 028   tcu_top      routed ECO, GDS   -53.9     -244      -15.8 FF  0          0     20,387 cells
 028   every level  flat timing       -130.6    -91,542   -6.3 SS   \-         \-    \-
 029   tcu_top      global route      -205.7    -5,593    +4.1 FF   0          \-    \-
+030   tcu_top      routed ECO, GDS   -65.2     -257      -14.9 FF  0          0     20,387 cells
+030   every level  flat timing       -129.4    -84,531   -3.1 SS   \-         \-    \-
 ===== ============ ================= ========= ========= ========= ========== ===== ============
 
 From run 008 on, hold is propagated-clock hold at the corner named, and the
@@ -93,6 +95,9 @@ wide wires), the flat timing on its netlists, and the probes on run 027's
 routed database that it records. Run 029 gives a trial of the top with
 the strip crossings' buffers at the logic ends' facing edges, at global
 route from the flow's estimate; it was not adopted.
+Run 030 gives sign-off's figures of the top after its routed ECO with
+every wide net routed again (routing check clean), on run 028's detailed
+route.
 Run 026 gives sign-off's figures of the top on the final partition views
 after its routed ECO (its DRC count covers 206 of 1026 windows and the
 three rules that stock blocks do not break), and the flat timing of every

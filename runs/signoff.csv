@@ -40,10 +40,10 @@ tcu_top,core_area_um2,97777.9
 tcu_top,die_area_um2,97777.9
 tcu_top,excepted_endpoints,0
 tcu_top,exceptions,2
-tcu_top,hold_slack_ns,-0.01584
+tcu_top,hold_slack_ns,-0.014911
 tcu_top,period_ns,0.938
-tcu_top,power_mw,244.289
-tcu_top,setup_slack_ns,-0.053878
+tcu_top,power_mw,244.286
+tcu_top,setup_slack_ns,-0.065156
 tcu_top,synth_cells,12744
 tcu_top,timed_endpoints,19764
-tcu_top,wire_length_um,824339
+tcu_top,wire_length_um,824367

@@ -231,18 +231,24 @@ foreach net [dict keys $widened] {
 # violations in sign-off after the ECO of run 027, none before it, 30 of
 # them beside widened crossings. In the main route, where the wide nets are
 # routed with the rest, their rule's spacing held. Every widened crossing
-# is therefore routed again with the touched nets. A rule of the wide
-# wires' spacing on every rerouted net instead left 14,663 violations after
-# the first pass of the ECO's route (a scratch run on run 027's database),
-# and was dropped.
+# was therefore routed again with the touched nets in run 028, whose
+# sign-off then found 94 such violations beside the clock trunk and tap
+# stubs, the other wide wires. So every net with a non-default rule is
+# routed again with the touched nets; the trunk and the stubs keep their
+# global-route guides on M6 and M7. A rule of the wide wires' spacing on
+# every rerouted net instead left 14,663 violations after the first pass
+# of the ECO's route (a scratch run on run 027's database), and was
+# dropped.
 set wide_nets 0
+set clock_nets 0
 foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq $wide_rule && ![dict exists $touched $net]} {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && ![dict exists $touched $net]} {
         dict set touched $net 1
-        incr wide_nets
+        if {$rule eq $wide_rule} { incr wide_nets } else { incr clock_nets }
     }
 }
-puts "eco: [llength $changed] new or resized cells, $wide_nets more widened crossings, wires of [dict size $touched] nets removed"
+puts "eco: [llength $changed] new or resized cells, $wide_nets more widened crossings, $clock_nets clock nets with a wide rule, wires of [dict size $touched] nets removed"
 destroy_wires [dict keys $touched]
 
 source $::env(TCU_LEVEL_DIR)/eco_top_route.tcl

@@ -23,14 +23,16 @@ and slew (10 pins, worst 336.3 ps against 320 ps). Run 028 built the top on
 those final views to GDS with its routed ECO (output flops on the top's
 own chains, electrical repair in the ECO, the ECO's route in a new session
 after a pin-access stop): equivalence, RTL, DRC, LVS, IR drop and the
-scan output's budget pass; sign-off reads setup -53.9 ps at SS and hold
--15.8 ps at FF (parameter-list inputs), and fails electrical (960 slew
-pins, most at the strip crossings' far ends), routing (94 spacing
-violations beside the clock's wide wires) and the levels check on the
-bank. Run 029 tried the crossings' buffers at the logic ends' facing
-edges and was not adopted. The figures below come from commits `63b803f`
-and `60f5072` (run 025) and from the commit that adds run 028's sign-off
-record (top) where the run says so, and from earlier runs otherwise. Open
+scan output's budget pass. Run 030 repeated that ECO with every wide net
+routed again, which cleared the routing check (94 spacing violations
+beside the clock's wide wires in run 028); sign-off reads setup -65.2 ps
+at SS and hold -14.9 ps at FF (parameter-list inputs), and fails
+electrical (1,004 slew pins, most at the strip crossings' far ends, and
+19 capacitance pins) and the levels check on the bank. Run 029 tried the
+crossings' buffers at the logic ends' facing edges and was not adopted.
+The figures below come from commits `63b803f` and `60f5072` (run 025) and
+from the commit that adds run 030's record (top) where the run says so,
+and from earlier runs otherwise. Open
 items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -45,8 +47,9 @@ commit `60f5072`; run 026 (the top) with the same RTL and the flow scripts
 of commit `2a24ff6`; run 027 (the top) with the RTL and flow scripts of the
 commit that adds its record (`44782c2`); run 028 (the top) with the flow
 scripts of commit `f606912` up to its detailed route and of the commit that
-adds its sign-off record for its routed ECO; run 029 was a trial outside
-the committed flow; earlier runs were made on earlier states. Figures that rest on placement or global-route parasitics, on
+adds its sign-off record for its routed ECO; run 030 (the top's routed ECO
+on run 028's detailed route) with the flow scripts of the commit that adds
+its record; run 029 was a trial outside the committed flow; earlier runs were made on earlier states. Figures that rest on placement or global-route parasitics, on
 interim partition views or on the SRAMs' typical-only models with a 10%
 derate are estimates.
 
@@ -58,18 +61,18 @@ derate are estimates.
 | Line coverage | at least 90% | bank 100%, prefetch 99.2%, top 99.8% | `signoff --only coverage` | met |
 | Setup and hold, prefetch partition (routed ECO) | 0 ps | setup +57.1 ps at SS, hold +3.4 ps; `SIGNOFF PASS` | run 025 | met |
 | Setup and hold, bank partition | 0 ps | setup +6.6 ps at SS, hold +2.6 ps after the routed ECO; `SIGNOFF FAIL` on port skew (62.7 ps) and slew (10 pins) only | run 025 | met (timing); sign-off open |
-| Setup and hold, top (routed ECO, final views) | 0 ps | setup -53.9 ps at SS (12 endpoints, parameter-list inputs), hold -10.8 ps at SS and -15.8 ps at FF; `scan_out[21]` met; `SIGNOFF FAIL` | run 028 | open |
-| Setup and hold, flat with extracted parasitics | 0 ps | setup -130.6 ps at SS and +63.2 ps at FF, hold -6.3 ps at SS and -0.4 ps at FF | run 028 (`make timing-flat`) | open |
-| Cross-boundary hold, SS and FF | 0 ps | bank to top -0.4 ps at FF (one bank-3 return bit into the east station), top to bank +12.4 ps at FF, every other boundary at least +30.8 ps | run 028 (`make timing-hold`) | open |
-| Insertion delay | at most 595 ps | 592.8 ps at SS, 433.2 ps at FF | run 028 (`make timing-clock`) | met |
-| Skew across all flops | at most 100 ps | 129.1 ps at SS, 101.2 ps at FF | run 028 (`make timing-clock`) | open |
-| Tap arrival spread, SS and FF | at most 20 ps | 7.8 ps and 6.6 ps | run 028 (`make timing-clock`) | met |
-| Hold buffers | under 10% of cell area | prefetch 3.03%, bank 1.95%, top 6.00% | runs 025, 028 | met |
+| Setup and hold, top (routed ECO, final views) | 0 ps | setup -65.2 ps at SS (10 endpoints, parameter-list inputs), hold -10.0 ps at SS and -14.9 ps at FF; `scan_out[21]` met; routing clean; `SIGNOFF FAIL` | run 030 | open |
+| Setup and hold, flat with extracted parasitics | 0 ps | setup -129.4 ps at SS and +62.7 ps at FF, hold -3.1 ps at SS and +0.3 ps at FF | run 030 (`make timing-flat`) | open |
+| Cross-boundary hold, SS and FF | 0 ps | bank to top +0.3 ps at FF (-0.4 ps in run 028), top to bank +10.6 ps at FF, every other boundary at least +31.3 ps | run 030 (`make timing-hold`) | met |
+| Insertion delay | at most 595 ps | 591.5 ps at SS, 432.5 ps at FF | run 030 (`make timing-clock`) | met |
+| Skew across all flops | at most 100 ps | 132.5 ps at SS, 104.8 ps at FF | run 030 (`make timing-clock`) | open |
+| Tap arrival spread, SS and FF | at most 20 ps | 9.5 ps and 9.2 ps | run 030 (`make timing-clock`) | met |
+| Hold buffers | under 10% of cell area | prefetch 3.03%, bank 1.95%, top 6.00% | runs 025, 030 | met |
 | Partition utilization | 56% | prefetch 55.66% against 56 +- 0.18, bank 55.54% against 56 +- 0.14 | run 025 | open |
-| Plain channels | at most 12 um | 4.344 um | run 028 (`make handoff-area`) | met |
-| SLVT share | at most 35% of cells | prefetch 6.63%, bank 22.12%, top 29.89%, die 22.50% | runs 025, 028 | met |
-| Static IR drop | 1% in a partition, 2% in the top | both partitions pass in run 025; the top passes sign-off's IR check in run 028 (1.34% and 1.46% in run 027) | runs 025, 027, 028 | met |
-| Scan shift through every chain | every chain | all 22 chains of the top shifted from the die's pins with no wrong bit, every length as recorded, longest 943 flops, on run 028's routed database | runs 025, 028 (`make handoff-scan`) | met |
+| Plain channels | at most 12 um | 4.344 um | run 030 (`make handoff-area`) | met |
+| SLVT share | at most 35% of cells | prefetch 6.63%, bank 22.12%, top 29.89%, die 22.50% | runs 025, 030 | met |
+| Static IR drop | 1% in a partition, 2% in the top | both partitions pass in run 025; the top passes sign-off's IR check in runs 028 and 030 (1.34% and 1.46% in run 027) | runs 025, 027, 030 | met |
+| Scan shift through every chain | every chain | all 22 chains of the top shifted from the die's pins with no wrong bit, every length as recorded, longest 943 flops, on run 030's routed database | runs 025, 030 (`make handoff-scan`) | met |
 | Four-state reset | no unknown control output | none | run 014, CI | met (RTL) |
 | Cells | about 111,000 | 105,799 synthesized (4 x 21,966, 6,110, 11,825) | synthesis | see below |
 | SRAM macros | 35 | 35 | RTL | met |
@@ -102,29 +105,25 @@ Open, each listed in `signoff/pending`:
   which ended clean; why the ECO's session holds was not found.
 - Prefetch partition (run 025): signed off. Its utilization is 55.66%
   against 56 +- 0.18.
-- Top (run 028): `SIGNOFF FAIL`. Setup -53.9 ps at SS (12 endpoints):
+- Top (run 030): `SIGNOFF FAIL`. Setup -65.2 ps at SS (10 endpoints):
   parameter-list inputs, whose 31 fF port wires from the north edge give
   a 255 ps slew into a hold cell of the global-route stage (202.8 ps).
-  Hold -15.8 ps at FF on the same inputs. 960 pins over the slew limit,
+  Hold -14.9 ps at FF on the same inputs. 1,004 pins over the slew limit,
   most at the far ends of strip crossings (worst 1.172 ns), and 19 over
-  their capacitance limit in the parameter-list decoder. 94 spacing
-  violations where the routed ECO rerouted wires beside the clock trunk
-  and tap stubs. The levels check fails on the bank's own run. The last
-  global route is not repaired. The copies read `credit_return` and
-  `fill_write_req` across the strip, which the bank's 375 ps output budget
-  does not cover.
+  their capacitance limit in the parameter-list decoder. The levels check
+  fails on the bank's own run. The last global route is not repaired. The
+  copies read `credit_return` and `fill_write_req` across the strip,
+  which the bank's 375 ps output budget does not cover.
 - Crossing slew: three attempts missed it. Larger launch buffers leave 459
   of 1,165 crossings over the limit, widening 300 of them did not route
   (the router dropped the rule for congestion), and buffers at the logic
   ends' facing edges (run 029) cut the global route's slew count by 18%
   and cost 170 ps of setup. A crossing needs a repeater site midway over
   the strip, which the plan does not give.
-- Flat timing (run 028): setup -130.6 ps at SS inside the banks (fill data
-  and set-state inputs through the bank's own input hold cells, driven by
-  the top's slow wires); hold -6.3 ps at SS and -0.4 ps at FF.
-  Cross-boundary hold at FF: bank 3's `rsp_texels[3]` into the east return
-  station, -0.4 ps.
-- Clock (run 028): skew 129.1 ps against 100 ps, from the banks' own
+- Flat timing (run 030): setup -129.4 ps at SS inside the banks (fill
+  data and set-state inputs through the bank's own input hold cells,
+  driven by the top's slow wires); hold -3.1 ps at SS.
+- Clock (run 030): skew 132.5 ps against 100 ps, from the banks' own
   gated branches (each bank's flops spread about 94 ps).
 - Utilization: prefetch 55.66% and bank 55.54% in run
   025 against 56% within one grid step. With low-Vt clock gates and the
