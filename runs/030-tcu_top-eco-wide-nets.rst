@@ -29,8 +29,10 @@ placement, clock tree and routes), with this record's flow scripts, on 8
 threads, in a scratch checkout and build folder whose flow and sign-off
 files equal this record's commit; its results were then taken into the
 build folder. Its sign-off run had no lock folder beside that checkout,
-so its lock check read N/A; the limits files are those that passed the
-lock check in run 028.
+so its lock check read N/A. The lock check alone, run in the project's
+checkout at the commit that adds this record (``signoff run
+signoff/tcu_top.toml --only lock`` with a folder of its own), passed 2 of
+2 items.
 
 3. Results
 ==========
