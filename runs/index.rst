@@ -59,6 +59,8 @@ Run   Level        Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow   DR
 029   tcu_top      global route      -205.7    -5,593    +4.1 FF   0          \-    \-
 030   tcu_top      routed ECO, GDS   -65.2     -257      -14.9 FF  0          0     20,387 cells
 030   every level  flat timing       -129.4    -84,531   -3.1 SS   \-         \-    \-
+031   tcu_bank     routed ECO, GDS   +19.1     0         +6.2 FF   0          0     \-
+031   tcu_prefetch signed off        +60.7     0         +6.5 FF   0          0     55.66% util.
 ===== ============ ================= ========= ========= ========= ========== ===== ============
 
 From run 008 on, hold is propagated-clock hold at the corner named, and the
@@ -98,6 +100,9 @@ route from the flow's estimate; it was not adopted.
 Run 030 gives sign-off's figures of the top after its routed ECO with
 every wide net routed again (routing check clean), on run 028's detailed
 route.
+Run 031 gives sign-off's figures of both partitions, built again from
+synthesis with every scan chain's ends on free-clock flops and a wider
+slew margin in their routed ECOs.
 Run 026 gives sign-off's figures of the top on the final partition views
 after its routed ECO (its DRC count covers 206 of 1026 windows and the
 three rules that stock blocks do not break), and the flat timing of every

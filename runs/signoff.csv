@@ -3,34 +3,34 @@ tcu_bank,bench_hit_latency_cycles,10
 tcu_bank,bench_lookups_per_cycle,4
 tcu_bank,bench_workload_end_ns,6577.3
 tcu_bank,bench_workload_start_ns,5245.3
-tcu_bank,cell_area_um2,3378.46
+tcu_bank,cell_area_um2,3381.67
 tcu_bank,core_area_um2,16956.7
 tcu_bank,die_area_um2,17552
 tcu_bank,excepted_endpoints,0
 tcu_bank,exceptions,2
-tcu_bank,hold_slack_ns,0.002642
+tcu_bank,hold_slack_ns,0.006182
 tcu_bank,period_ns,0.938
-tcu_bank,power_mw,54.5156
-tcu_bank,setup_slack_ns,0.0066
+tcu_bank,power_mw,54.5067
+tcu_bank,setup_slack_ns,0.019131
 tcu_bank,synth_cells,21958
 tcu_bank,timed_endpoints,16530
-tcu_bank,wire_length_um,174478
+tcu_bank,wire_length_um,174916
 tcu_prefetch,bench_hit_latency_cycles,10
 tcu_prefetch,bench_lookups_per_cycle,4
 tcu_prefetch,bench_workload_end_ns,6577.3
 tcu_prefetch,bench_workload_start_ns,5245.3
-tcu_prefetch,cell_area_um2,1210.62
+tcu_prefetch,cell_area_um2,1210.74
 tcu_prefetch,core_area_um2,6363.88
 tcu_prefetch,die_area_um2,6760.45
 tcu_prefetch,excepted_endpoints,0
 tcu_prefetch,exceptions,2
-tcu_prefetch,hold_slack_ns,0.003448
+tcu_prefetch,hold_slack_ns,0.006468
 tcu_prefetch,period_ns,0.938
-tcu_prefetch,power_mw,16.9199
-tcu_prefetch,setup_slack_ns,0.057128
+tcu_prefetch,power_mw,16.9169
+tcu_prefetch,setup_slack_ns,0.060654
 tcu_prefetch,synth_cells,6110
 tcu_prefetch,timed_endpoints,8172
-tcu_prefetch,wire_length_um,45143.3
+tcu_prefetch,wire_length_um,45159.9
 tcu_top,bench_hit_latency_cycles,10
 tcu_top,bench_lookups_per_cycle,4
 tcu_top,bench_workload_end_ns,6577.3

@@ -61,9 +61,12 @@ global_route -start_incremental
 # setup by up to 10.8 ps in the routed database (run 018). Repaired with a
 # setup margin of 5 ps and no slew margin, the rerouted bank still missed
 # setup by 6.2 ps and the slew limit by 6 ps on 17 pins (run 021), so both
-# margins are wider.
+# margins are wider. With a slew margin of 10%, the route of every net in
+# a new session that follows a held ECO route took 10 of the bank's pins
+# back over the limit, up to 336.3 ps at a clock-gate enable (run 025), so
+# the slew and capacitance margins are 20%.
 set setup_margin 20
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     -skip_pin_swap -skip_gate_cloning
 

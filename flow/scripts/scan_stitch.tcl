@@ -120,8 +120,45 @@ proc distance {inst box} {
     return [expr {abs([$inst_box xMin] - [$box xMin]) + abs([$inst_box yMin] - [$box yMin])}]
 }
 
+# A flop is on the free clock when its clock pin hangs on the clock port's
+# net itself, ahead of any clock gate (the tree is not built yet).
+proc free_clock {block inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return 1 }
+    }
+    return 0
+}
+
+# Moves the chain's free-clock flop nearest the pin box to the front or the
+# back of the member list, and returns the new list
+proc move_nearest_free {block members box place} {
+    set best ""
+    set best_distance 0
+    set last_index [expr {[llength $members] - 1}]
+    foreach inst $members index [lsearch -all $members *] {
+        # The other end's flop stays where it is
+        if {($place eq "front" && $index == $last_index) || ($place eq "back" && $index == 0)} { continue }
+        if {![free_clock $block $inst]} { continue }
+        set d [distance $inst $box]
+        if {$best eq "" || $d < $best_distance} {
+            set best $index
+            set best_distance $d
+        }
+    }
+    if {$best eq ""} { return $members }
+    set inst [lindex $members $best]
+    set members [lreplace $members $best $best]
+    if {$place eq "front"} {
+        return [linsert $members 0 $inst]
+    }
+    return [linsert $members end $inst]
+}
+
 set buffer_master [$db findMaster [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]]
 set lengths {}
+set free_ends 0
 foreach chain $scan_chains index [lsearch -all $scan_chains *] {
     set first [expr {$index * $total / $chains}]
     set last  [expr {($index + 1) * $total / $chains - 1}]
@@ -132,6 +169,27 @@ foreach chain $scan_chains index [lsearch -all $scan_chains *] {
     set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
     if {[distance [lindex $members 0] $pin] < [distance [lindex $members end] $pin]} {
         set members [lreverse $members]
+    }
+
+    # The chain's first and last flops are port registers of scan_in and
+    # scan_out, which sign-off's port skew measures against the mean
+    # arrival. A flop behind a clock gate arrives late: the bank's chain 3
+    # began on one of fill line 1's gated flops, 62.7 ps after the mean
+    # against the 46.9 ps limit (run 025). Each end therefore takes the
+    # chain's free-clock flop nearest its pin, where the chain has one.
+    set in_pin [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    if {![free_clock $block [lindex $members 0]]} {
+        set members [move_nearest_free $block $members $in_pin front]
+    }
+    if {![free_clock $block [lindex $members end]]} {
+        set members [move_nearest_free $block $members $pin back]
+    }
+    foreach end {0 end} name {first last} {
+        if {![free_clock $block [lindex $members $end]]} {
+            puts "scan_stitch: warning: chain $chain has no free-clock flop for its $name place"
+        } else {
+            incr free_ends
+        }
     }
 
     set previous [port_net $block "scan_in\[$chain\]"]
@@ -170,3 +228,4 @@ foreach chain $scan_chains index [lsearch -all $scan_chains *] {
 
 global_connect
 puts "scan_stitch: chains $scan_chains of [join $lengths {, }] flops"
+puts "scan_stitch: $free_ends of [expr {2 * $chains}] chain ends on free-clock flops"
