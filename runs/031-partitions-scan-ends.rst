@@ -78,6 +78,23 @@ Sign-off:
   clocks check only on the stale port-skew row; it was run again with the
   row removed (section 4).
 
+Own checks (``make handoff-area-LEVEL handoff-scan-LEVEL``):
+
+.. code-block:: text
+
+   FIGURE hold_area_pct_tcu_bank             1.88        <10.0 PASS
+   FIGURE slvt_cells_pct_tcu_bank           22.25       <=35.0 PASS
+   FIGURE utilization_pct_tcu_bank          55.56     56+-0.14 FAIL
+   FIGURE hold_area_pct_tcu_prefetch         3.03        <10.0 PASS
+   FIGURE slvt_cells_pct_tcu_prefetch        6.65       <=35.0 PASS
+   FIGURE utilization_pct_tcu_prefetch      55.66     56+-0.18 FAIL
+   FIGURE scan_chains_tcu_bank                          4        4 PASS
+   FIGURE scan_chain_longest_tcu_bank                 923     1000 PASS
+   FIGURE scan_bit_errors_tcu_bank                      0        0 PASS
+   FIGURE scan_chains_tcu_prefetch                      2        2 PASS
+   FIGURE scan_chain_longest_tcu_prefetch             893     1000 PASS
+   FIGURE scan_bit_errors_tcu_prefetch                  0        0 PASS
+
 4. Decision
 ===========
 

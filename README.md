@@ -15,12 +15,13 @@ The design is **not signed off**. The RTL is frozen (section below), with
 two changes after freeze that reports called for: each bank's port grant
 decision has a copy at the other end of the strip, so that no grant crosses
 the strip twice in one cycle (run 024), and each partition chain's scan
-input is registered once at the top (run 027). Run 025 rebuilt both partitions at
-the freeze outline; the prefetch partition is signed off (`SIGNOFF PASS`,
-setup +57.1 ps, hold +3.4 ps), and the bank passes every sign-off check but
-port skew (one fill-buffer register 62.7 ps from the mean against 46.9 ps)
-and slew (10 pins, worst 336.3 ps against 320 ps). Run 028 built the top on
-those final views to GDS with its routed ECO (output flops on the top's
+input is registered once at the top (run 027). Run 031 rebuilt both
+partitions from synthesis at the freeze outline, with every scan chain's
+ends on free-clock flops: the prefetch partition is signed off (`SIGNOFF
+PASS`, setup +60.7 ps, hold +6.5 ps), and the bank passes every sign-off
+check but slew (9 pins, worst 323.4 ps against 320 ps; its port skew, 62.7 ps
+in run 025, is 35.2 ps against 46.9 ps). Run 028 built the top on
+run 025's final views to GDS with its routed ECO (output flops on the top's
 own chains, electrical repair in the ECO, the ECO's route in a new session
 after a pin-access stop): equivalence, RTL, DRC, LVS, IR drop and the
 scan output's budget pass. Run 030 repeated that ECO with every wide net
@@ -59,18 +60,18 @@ derate are estimates.
 | Hit latency | at most 11 cycles | 10 cycles | bench `workload` | met (RTL) |
 | Mutants caught | at least 85% | passes at every level; top 30 of 30 drawn and 20 of 20 control on the RTL with the grant copies (two mutants proven equivalent by `signoff`); prefetch and bank pass in run 025 | `signoff --only mutants` | met; bank 28 and prefetch 19 and 90 argued equivalent |
 | Line coverage | at least 90% | bank 100%, prefetch 99.2%, top 99.8% | `signoff --only coverage` | met |
-| Setup and hold, prefetch partition (routed ECO) | 0 ps | setup +57.1 ps at SS, hold +3.4 ps; `SIGNOFF PASS` | run 025 | met |
-| Setup and hold, bank partition | 0 ps | setup +6.6 ps at SS, hold +2.6 ps after the routed ECO; `SIGNOFF FAIL` on port skew (62.7 ps) and slew (10 pins) only | run 025 | met (timing); sign-off open |
+| Setup and hold, prefetch partition (routed ECO) | 0 ps | setup +60.7 ps at SS, hold +6.5 ps; `SIGNOFF PASS` | run 031 | met |
+| Setup and hold, bank partition | 0 ps | setup +19.1 ps at SS, hold +6.2 ps after the routed ECO; port skew 35.2 ps against 46.9 ps; `SIGNOFF OPEN` on slew (9 pins) only | run 031 | met (timing); sign-off open |
 | Setup and hold, top (routed ECO, final views) | 0 ps | setup -65.2 ps at SS (10 endpoints, parameter-list inputs), hold -10.0 ps at SS and -14.9 ps at FF; `scan_out[21]` met; routing clean; `SIGNOFF FAIL` | run 030 | open |
 | Setup and hold, flat with extracted parasitics | 0 ps | setup -129.4 ps at SS and +62.7 ps at FF, hold -3.1 ps at SS and +0.3 ps at FF | run 030 (`make timing-flat`) | open |
 | Cross-boundary hold, SS and FF | 0 ps | bank to top +0.3 ps at FF (-0.4 ps in run 028), top to bank +10.6 ps at FF, every other boundary at least +31.3 ps | run 030 (`make timing-hold`) | met |
 | Insertion delay | at most 595 ps | 591.5 ps at SS, 432.5 ps at FF | run 030 (`make timing-clock`) | met |
 | Skew across all flops | at most 100 ps | 132.5 ps at SS, 104.8 ps at FF | run 030 (`make timing-clock`) | open |
 | Tap arrival spread, SS and FF | at most 20 ps | 9.5 ps and 9.2 ps | run 030 (`make timing-clock`) | met |
-| Hold buffers | under 10% of cell area | prefetch 3.03%, bank 1.95%, top 6.00% | runs 025, 030 | met |
-| Partition utilization | 56% | prefetch 55.66% against 56 +- 0.18, bank 55.54% against 56 +- 0.14 | run 025 | open |
+| Hold buffers | under 10% of cell area | prefetch 3.03%, bank 1.88%, top 6.00% | runs 031, 030 | met |
+| Partition utilization | 56% | prefetch 55.66% against 56 +- 0.18, bank 55.56% against 56 +- 0.14 | run 031 | open |
 | Plain channels | at most 12 um | 4.344 um | run 030 (`make handoff-area`) | met |
-| SLVT share | at most 35% of cells | prefetch 6.63%, bank 22.12%, top 29.89%, die 22.50% | runs 025, 030 | met |
+| SLVT share | at most 35% of cells | prefetch 6.65%, bank 22.25%, top 29.89%, die 22.50% | runs 031, 030 | met |
 | Static IR drop | 1% in a partition, 2% in the top | both partitions pass in run 025; the top passes sign-off's IR check in runs 028 and 030 (1.34% and 1.46% in run 027) | runs 025, 027, 030 | met |
 | Scan shift through every chain | every chain | all 22 chains of the top shifted from the die's pins with no wrong bit, every length as recorded, longest 943 flops, on run 030's routed database | runs 025, 030 (`make handoff-scan`) | met |
 | Four-state reset | no unknown control output | none | run 014, CI | met (RTL) |
@@ -95,15 +96,12 @@ checks (`make handoff`, `make timing`).
 
 Open, each listed in `signoff/pending`:
 
-- Bank (run 025): after its routed ECO, `SIGNOFF FAIL` on port skew (one
-  fill-buffer register, u_fill_buffer.g_line[1].low_q[247], 62.7 ps after
-  the mean against 46.9 ps) and slew (10 pins over 320 ps at SS, worst
-  336.3 ps at a fill-buffer clock-gate enable). The late register is a
-  port register only as the first flop of scan chain 3, on the late gated
-  branch of fill line 1. The ECO's own route held at 689 violations, and
-  the stage routes every net of its placed database in a new session,
-  which ended clean; why the ECO's session holds was not found.
-- Prefetch partition (run 025): signed off. Its utilization is 55.66%
+- Bank (run 031): after its routed ECO, `SIGNOFF OPEN` on slew only: 9
+  pins over 320 ps at SS (worst 323.4 ps), all loads of one net that the
+  ECO's electrical repair made and timed on its estimate before routing.
+  Its port skew miss of run 025 (the first flop of scan chain 3 on a gated
+  branch) is gone since each chain's ends take free-clock flops.
+- Prefetch partition (run 031): signed off. Its utilization is 55.66%
   against 56 +- 0.18.
 - Top (run 030): `SIGNOFF FAIL`. Setup -65.2 ps at SS (10 endpoints):
   parameter-list inputs, whose 31 fF port wires from the north edge give
