@@ -173,6 +173,20 @@ way against the requirements, the specification and the changed RTL.
        and a sentence of the specification that no longer held (fixed).
      - Sign-off equivalence and RTL checks and ``make handoff-scan-tcu_top``
        (run 027)
+   * - R3-3
+     - A net that crosses the strip between the logic ends runs some 300 um
+       of M6 and 90 um of M7 with no repeater on the way, as the plan has
+       it. Its far end broke the 320 ps slew limit at SS at 1,004 pins
+       (run 030). Larger launch buffers, wide wires and buffers at the
+       ends' facing edges each missed it (runs 028 and 029).
+     - high
+     - A floorplan change, not an RTL change: two bands of rows in the
+       channels north and south of the prefetch partition, clear of the
+       grid's halo, and one repeater in a band half way along each
+       crossing, which keeps its one-cycle timing. The bands make those
+       two channels no longer plain.
+     - top global route on interim partition views (run 032); routed top
+       and sign-off's electrical check (run 033)
    * - R2-5
      - With two fill lines and an L2 latency of 100 cycles, most queued
        prefetches of one bank find no free fill line and are dropped.

@@ -666,10 +666,20 @@ freeze.
   the strip's end.
 - Partitions route M1 to M5 with pins on M4 and M5. The top routes M1 to M7,
   with M6 and M7 shared with the H-tree. M8 and M9 carry power.
+- A net that crosses the strip between the logic ends runs on M6 and M7
+  over the prefetch partition and the banks, from a launch buffer at its
+  driver to its far cells, and takes one repeater half way. The repeaters
+  stand in two bands of rows, in the channels north and south of the
+  prefetch partition along its width, clear of the grid's 1.08 um halo
+  around the partitions. Without them, the crossings' far ends broke the
+  slew limit at 1,004 pins (run 030). Each band takes half of the
+  crossings, by the height of their half-way point. The repeaters hold no
+  register, so a crossing still takes one cycle.
 - Partitions are sized for 56% utilization of their final cells, taken as
   the synthesized cells plus 33.5% for scan, clock tree and repair, the
   growth of the bank's routed cells in run 018. Plain
-  channels between partitions and along the die edge are 4 um.
+  channels between partitions and along the die edge are 4 um; the two
+  channels beside the prefetch partition hold the repeater bands.
 
 10. Timing budgets
 ==================

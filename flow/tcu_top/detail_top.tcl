@@ -19,9 +19,10 @@ estimate_parasitics -placement
 
 # No repeater may stand over the prefetch partition, where there are no
 # rows. A net that reaches the far end therefore gets a launch buffer beside
-# its driver and, for more than one far cell, a receive buffer among those
-# cells. The wire between the two is left alone by the repair, and the near
-# and far fanouts stay free for it. Nets driven by a partition pin are left
+# its driver, a repeater in a band beside the prefetch partition, and, for
+# more than one far cell, a receive buffer among those cells. The wires
+# between them are left alone by the repair, and the near and far fanouts
+# stay free for it. Nets driven by a partition pin are left
 # to the repair, since a partition's pins can lie between the ends.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -105,6 +106,34 @@ foreach inst [$block getInsts] {
 }
 puts "port buffers: $port_buffers"
 
+# An input's wire from its pin to its port buffer is left alone by every
+# later repair. On the parameter-list inputs, whose 31 fF wires come from
+# the north edge, the global route's hold repair put a delay cell between
+# the pin and the port buffer, where the wire's 255 ps slew made it cost
+# 202.8 ps at SS, and sign-off missed setup by 65.2 ps there (run 030).
+# Behind the port buffer the slew is sharp and a delay cell costs less.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set held_inputs 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} { continue }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    # Only a wire that ends on one port buffer: buffer_ports leaves an
+    # input under case analysis, such as scan_en, on its loads.
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    set_dont_touch [get_nets [sta_name [$net getName]]]
+    incr held_inputs
+}
+puts "input wires held from the repair: $held_inputs"
+
 set crossings {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} { continue }
@@ -142,8 +171,56 @@ foreach net [$block getNets] {
     }
 }
 
+# Repeater bands: the floorplan's rows in the channels beside the prefetch
+# partition. Each crossing gets one repeater there, half way along x
+# between its launch buffer and the mean of its far terminals. A LVT
+# repeater keeps the low-Vt share where it was.
+set repeater_cell BUFx12f_ASAP7_75t_L
+foreach side {south north} {
+    set band($side) ""
+    set repeated($side) 0
+}
+foreach row [$block getRows] {
+    if {![regexp {_(south|north)$} [$row getName] -> side]} { continue }
+    set box [$row getBBox]
+    set edges [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    if {$band($side) eq ""} {
+        set band($side) $edges
+    } else {
+        lassign $band($side) left bottom right top
+        set band($side) [list [expr {min($left, [lindex $edges 0])}] [expr {min($bottom, [lindex $edges 1])}] \
+            [expr {max($right, [lindex $edges 2])}] [expr {max($top, [lindex $edges 3])}]]
+    }
+}
+foreach side {south north} {
+    if {$band($side) eq ""} {
+        error "the floorplan has no $side repeater band"
+    }
+    puts [format "repeater band %-5s %8.3f %8.3f %8.3f %8.3f" $side {*}$band($side)]
+}
+set strip_centre [expr {([lindex $band(south) 3] + [lindex $band(north) 1]) / 2}]
+
+# A terminal's place in microns: a cell or partition pin, or a port
+proc term_location {term} {
+    global dbu
+    if {[string match *dbBTerm* $term]} {
+        set box [$term getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] \
+            [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]]
+    }
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+        set box [[$term getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 set launched 0
 set received 0
+set halfway {}
 foreach crossing $crossings {
     lassign $crossing net driver far
     set driver_side [side_of [lindex $driver 1]]
@@ -178,13 +255,46 @@ foreach crossing $crossings {
 
     # Launch buffer beside the driver
     set far_terms [concat $cells $others]
+    set launch_at [into_end $driver_side [lindex $driver 1] [lindex $driver 2]]
     insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins [sta_pins $far_terms] \
-        -location [into_end $driver_side [lindex $driver 1] [lindex $driver 2]] \
-        -buffer_name crossing_launch -net_name crossing
-    set_dont_touch [get_nets [sta_name [[[lindex $far_terms 0] getNet] getName]]]
+        -location $launch_at -buffer_name crossing_launch -net_name crossing
     incr launched
+
+    # Half-way point between the launch buffer and the far terminals
+    set far_x 0.0
+    set far_y 0.0
+    foreach term $far_terms {
+        lassign [term_location $term] x y
+        set far_x [expr {$far_x + $x / [llength $far_terms]}]
+        set far_y [expr {$far_y + $y / [llength $far_terms]}]
+    }
+    lassign $launch_at launch_x launch_y
+    lappend halfway [list $far_terms [expr {($launch_x + $far_x) / 2}] [expr {($launch_y + $far_y) / 2}]]
 }
 puts "strip crossings: $launched nets launched, $received received at the far end"
+
+# One repeater for each crossing, at its half-way x in a band: the lower
+# half of the crossings by half-way y in the south band, the upper half in
+# the north band. Each taken to the band nearer its line, 774 of 1,165
+# went south, which filled the south band's rows to 79% (trial, run 032).
+set halfway [lsort -real -index 2 $halfway]
+set split [expr {[llength $halfway] / 2}]
+foreach entry $halfway index [lsearch -all $halfway *] {
+    lassign $entry far_terms mid_x mid_y
+    set band_side [expr {$index < $split ? "south" : "north"}]
+    lassign $band($band_side) left bottom right top
+    set mid_x [expr {min(max($mid_x, $left + 1.0), $right - 1.0)}]
+    insert_buffer -buffer_cell $repeater_cell -load_pins [sta_pins $far_terms] \
+        -location [list $mid_x [expr {($bottom + $top) / 2}]] \
+        -buffer_name crossing_repeat -net_name crossing_mid
+    incr repeated($band_side)
+    foreach iterm [[[lindex $far_terms 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set repeater [$iterm getInst] }
+    }
+    set_dont_touch [get_nets [sta_name [[[lindex $far_terms 0] getNet] getName]]]
+    set_dont_touch [get_nets [sta_name [[[$repeater findITerm A] getNet] getName]]]
+}
+puts "strip crossings: $repeated(south) repeaters in the south band, $repeated(north) in the north band"
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -200,6 +310,9 @@ global_connect
 # New buffers join the logic end that they were put in
 foreach inst [$block getInsts] {
     if {[$inst isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} { continue }
+    # Repeaters keep to the bands (insert_buffer names them in the
+    # driver's module, so the name carries a prefix)
+    if {[string match *crossing_repeat* [$inst getName]]} { continue }
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set nearest ""

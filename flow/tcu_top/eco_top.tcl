@@ -86,7 +86,7 @@ foreach path [find_timing_paths -path_delay max -slack_max 5 -group_path_count 2
             set pin [get_property $point pin]
             if {[get_property $pin direction] eq "input"} {
                 set net [get_nets -of_objects $pin]
-                if {[regexp {(^|/)crossing(_far)?[0-9]*$} [get_full_name $net]]} {
+                if {[regexp {(^|/)crossing(_far|_mid)?[0-9]*$} [get_full_name $net]]} {
                     set db_net [sta::sta_to_db_net $net]
                     if {[$db_net getNonDefaultRule] ne $wide_rule} { dict set widened $db_net 1 }
                 }

@@ -87,8 +87,36 @@ foreach side {west east} {
     puts [format "logic end %-4s %8.3f %8.3f %8.3f %8.3f" $side {*}$logic_end($side)]
 }
 
-# Rows are kept only inside the two ends
+# Repeater bands: the channels north and south of the prefetch partition,
+# along its width, less the 1.08 um halo in which the grid stage lays no
+# rails beside a partition. A strip crossing runs some 300 um of M6 and
+# 90 um of M7 between the ends, and with no repeater on the way 1,004 far
+# ends were over the slew limit at SS (run 030). Larger launch buffers,
+# wide wires and buffers at the ends' facing edges each missed it (runs 028
+# and 029). In these bands a crossing takes one repeater half way. On the
+# prefetch partition's side the band stays one row further off: a rail on
+# the halo's edge found no M5 strap to join (PDN-0178).
+set halo 1.08
+set halo_prefetch [expr {$halo + 0.27}]
+set band(south) [list [expr {[$prefetch_box xMin] / double($dbu)}] \
+    [expr {$strip_bottom - $channel + $halo}] \
+    [expr {[$prefetch_box xMax] / double($dbu)}] [expr {$strip_bottom - $halo_prefetch}]]
+set band(north) [list [expr {[$prefetch_box xMin] / double($dbu)}] \
+    [expr {$strip_top + $halo_prefetch}] \
+    [expr {[$prefetch_box xMax] / double($dbu)}] [expr {$strip_top + $channel - $halo}]]
+foreach side {south north} {
+    puts [format "repeater band %-5s %8.3f %8.3f %8.3f %8.3f" $side {*}$band($side)]
+}
+
+# Rows are kept only inside the two ends and the repeater bands
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth]}]
+proc keep_row {block name site x_left x_right y orient} {
+    global dbu site_width
+    set x0 [expr {int(ceil($x_left * $dbu / $site_width)) * $site_width}]
+    set sites [expr {int(floor(($x_right * $dbu - $x0) / $site_width))}]
+    odb::dbRow_create $block $name $site $x0 $y $orient HORIZONTAL $sites $site_width
+}
+set band_rows 0
 foreach row [$block getRows] {
     set box  [$row getBBox]
     set y    [$box yMin]
@@ -96,15 +124,23 @@ foreach row [$block getRows] {
     set orient [$row getOrient]
     set name [$row getName]
     odb::dbRow_destroy $row
+    foreach side {south north} {
+        lassign $band($side) left bottom right top
+        if {$y >= round($bottom * $dbu) && [$box yMax] <= round($top * $dbu)} {
+            keep_row $block ${name}_$side $site $left $right $y $orient
+            incr band_rows
+        }
+    }
     if {$y < round($strip_bottom * $dbu) || [$box yMax] > round($strip_top * $dbu)} { continue }
     foreach side {west east} {
         lassign $logic_end($side) left - right -
-        set x0 [expr {int(ceil($left * $dbu / $site_width)) * $site_width}]
-        set sites [expr {int(floor(($right * $dbu - $x0) / $site_width))}]
-        odb::dbRow_create $block ${name}_$side $site $x0 $y $orient HORIZONTAL $sites $site_width
+        keep_row $block ${name}_$side $site $left $right $y $orient
     }
 }
-puts "rows: [llength [$block getRows]] in the two logic ends"
+if {$band_rows == 0} {
+    error "the repeater bands hold no row"
+}
+puts "rows: [expr {[llength [$block getRows]] - $band_rows}] in the two logic ends, $band_rows in the repeater bands"
 
 # ---------------------------------------------------------------------------
 # Top-level pins

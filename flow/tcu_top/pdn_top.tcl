@@ -6,8 +6,10 @@ source $::env(TCU_FLOW_SCRIPTS)/open.tcl
 source $::env(TCU_FLOW_SCRIPTS)/checks.tcl
 open_stage 2_floorplan.odb
 
-# The rows already stop at the channels, so no row is cut here
-tapcell -distance 25 \
+# The rows already stop at the channels, so no row is cut here. The
+# repeater bands' rows stand 1.08 um from the partitions, and the tool's
+# own halo removed them all, so its halo is set under that distance.
+tapcell -distance 25 -halo_width_x 1.0 -halo_width_y 1.0 \
     -tapcell_master $::env(TAP_CELL_NAME) \
     -endcap_master $::env(TAP_CELL_NAME)
 

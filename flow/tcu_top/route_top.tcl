@@ -100,7 +100,7 @@ proc widen_failing_crossings {margin} {
                 if {[get_property $pin direction] eq "input"} {
                     set net [get_nets -of_objects $pin]
                     set name [get_full_name $net]
-                    if {[regexp {(^|/)crossing(_far)?[0-9]*$} $name]} {
+                    if {[regexp {(^|/)crossing(_far|_mid)?[0-9]*$} $name]} {
                         dict set wide_nets $name $net
                     }
                 }
