@@ -116,8 +116,8 @@ $(eval $(call top_stage_run,6_final,$(TOP_DIR)/final_top.tcl))
 # 6_final views. Its database and GDS are the top's final ones.
 TOP_FINAL := $(call flow_final,tcu_top)
 
-# When the ECO's detailed route stops in pin access, eco_top.tcl saves its
-# placed database, and eco_top_reroute.tcl routes it in a new session.
+# eco_top.tcl saves its placed database, and eco_top_reroute.tcl routes it
+# in a new session.
 $(eval $(call stage_hash,tcu_top,6_eco,6_final,$(TOP_CLOCK) $(TOP_DIR)/eco_top.tcl \
     $(TOP_DIR)/eco_top_route.tcl $(TOP_DIR)/eco_top_reroute.tcl $(TOP_DIR)/eco_top_finish.tcl \
     flow/scripts/eco_route.tcl))

@@ -251,7 +251,16 @@ foreach net [$block getNets] {
 puts "eco: [llength $changed] new or resized cells, $wide_nets more widened crossings, $clock_nets clock nets with a wide rule, wires of [dict size $touched] nets removed"
 destroy_wires [dict keys $touched]
 
-source $::env(TCU_LEVEL_DIR)/eco_top_route.tcl
-if {[dict size $touched] == 0 || ![eco_route_or_save $block [dict keys $touched]]} {
+# The touched nets are routed in a new session (eco_top_reroute.tcl, run
+# by the make recipe when this stage leaves 6_eco_placed.odb). In this
+# session the route held: run 033's stood at 348 violations after 10
+# passes, 107 of them M2 shorts, and earlier runs stopped in pin access
+# (DRT-1231), after which a retry here began from 6,633 violations and
+# stayed there (run 028). The same database routed in a new session
+# reached 0 violations in 22 passes (run 028).
+if {[dict size $touched] == 0} {
     source $::env(TCU_LEVEL_DIR)/eco_top_finish.tcl
+} else {
+    save_stage 6_eco_placed.odb
+    puts "eco: placed database saved with the wires of [dict size $touched] nets removed, for a route in a new session"
 }

@@ -2,9 +2,9 @@
 # eco_top_reroute.tcl : the top's routed ECO, route in a new session
 # ---------------------------------------------------------------------------
 
-# eco_top.tcl leaves its placed database here when its detailed route
-# stopped in pin access (eco_top_route.tcl). The nets without wires are
-# routed, and the ECO ends as in eco_top.tcl.
+# eco_top.tcl leaves its placed database here, with the wires of every
+# net that it touched removed. The nets without wires are routed in this
+# new session, and the ECO ends with eco_top_finish.tcl.
 set flow_corners {slow fast}
 set clock_tree_built 1
 source $::env(TCU_FLOW_SCRIPTS)/open.tcl
