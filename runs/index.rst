@@ -61,6 +61,8 @@ Run   Level        Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow   DR
 030   every level  flat timing       -129.4    -84,531   -3.1 SS   \-         \-    \-
 031   tcu_bank     routed ECO, GDS   +19.1     0         +6.2 FF   0          0     \-
 031   tcu_prefetch signed off        +60.7     0         +6.5 FF   0          0     55.66% util.
+032   tcu_top      global route      -112.6    \-        \-        0          \-    \-
+033   tcu_top      detailed route    -36.3     -111      -16.1 SS  0          1     \-
 ===== ============ ================= ========= ========= ========= ========== ===== ============
 
 From run 008 on, hold is propagated-clock hold at the corner named, and the
@@ -103,6 +105,11 @@ route.
 Run 031 gives sign-off's figures of both partitions, built again from
 synthesis with every scan chain's ends on free-clock flops and a wider
 slew margin in their routed ECOs.
+Run 032 gives a trial of the top with repeater bands on interim
+partition views, at the start of its first global-route repair round
+from the flow's estimate (stopped there). Run 033 gives the top with the
+bands on run 031's final views at its detailed route, from the flow's
+extraction; its routed ECO had not finished when this row was written.
 Run 026 gives sign-off's figures of the top on the final partition views
 after its routed ECO (its DRC count covers 206 of 1026 windows and the
 three rules that stock blocks do not break), and the flat timing of every

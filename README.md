@@ -31,10 +31,21 @@ at SS and hold -14.9 ps at FF (parameter-list inputs), and fails
 electrical (1,004 slew pins, most at the strip crossings' far ends, and
 19 capacitance pins) and the levels check on the bank. Run 029 tried the
 crossings' buffers at the logic ends' facing edges and was not adopted.
-The figures below come from commits `63b803f` and `60f5072` (run 025) and
-from the commit that adds run 030's record (top) where the run says so,
-and from earlier runs otherwise. Open
-items are listed below and in `signoff/pending`.
+The flow now gives every strip crossing a repeater half way, in bands of
+rows in the channels beside the prefetch partition (design-review row
+R3-3), and keeps each input's wire to its port buffer from repair. Run
+032 tried that at global route on interim views, and run 033 builds the
+top with it on run 031's final partition views: its detailed route reads
+setup -36.3 ps (run 028: -84.0 ps) and its repair rounds found 646 slew
+and capacitance violations (962), but its routed ECO's route converges
+slowly, held up where the global-route stage's hold cells crowd the
+bands' east ends (run 033's record). The top's sign-off figures below are
+still run 030's, made with the flow of the commit that adds run 030's
+record, not with the flow as it now stands.
+The figures below come from commit `7d796ad` (run 031, partitions), from
+the commit that adds run 030's record (top) where the run says so, and
+from earlier runs otherwise. Open items are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -50,7 +61,11 @@ commit that adds its record (`44782c2`); run 028 (the top) with the flow
 scripts of commit `f606912` up to its detailed route and of the commit that
 adds its sign-off record for its routed ECO; run 030 (the top's routed ECO
 on run 028's detailed route) with the flow scripts of the commit that adds
-its record; run 029 was a trial outside the committed flow; earlier runs were made on earlier states. Figures that rest on placement or global-route parasitics, on
+its record; run 029 was a trial outside the committed flow; run 031 (both
+partitions) with the flow scripts of commit `7d796ad`; run 032 (a trial of
+the top on interim views) and run 033 (the top) with those of commit
+`b454436`, run 033's routed ECO with those of commit `b96c01e`; earlier
+runs were made on earlier states. Figures that rest on placement or global-route parasitics, on
 interim partition views or on the SRAMs' typical-only models with a 10%
 derate are estimates.
 
@@ -116,8 +131,10 @@ Open, each listed in `signoff/pending`:
   of 1,165 crossings over the limit, widening 300 of them did not route
   (the router dropped the rule for congestion), and buffers at the logic
   ends' facing edges (run 029) cut the global route's slew count by 18%
-  and cost 170 ps of setup. A crossing needs a repeater site midway over
-  the strip, which the plan does not give.
+  and cost 170 ps of setup. The fourth, a repeater half way in bands of
+  rows beside the prefetch partition (runs 032 and 033), has no sign-off
+  figure yet; the bands' east ends now also take the global-route stage's
+  hold cells, which crowd the routing there.
 - Flat timing (run 030): setup -129.4 ps at SS inside the banks (fill
   data and set-state inputs through the bank's own input hold cells,
   driven by the top's slow wires); hold -3.1 ps at SS.
