@@ -185,9 +185,10 @@ way against the requirements, the specification and the changed RTL.
        grid's halo, and one repeater in a band half way along each
        crossing, which keeps its one-cycle timing. The bands make those
        two channels no longer plain.
-     - top global route on interim partition views (run 032); the top on
-       final views to its detailed route (run 033); sign-off's electrical
-       check on the routed top is still to run
+     - top global route on interim partition views (run 032); routed top
+       and sign-off (run 033): crossing slew pins 56 of 577, worst
+       608.5 ps; the bands' edge rows broke the IR check and their east
+       ends the routing check (open)
    * - R2-5
      - With two fill lines and an L2 latency of 100 cycles, most queued
        prefetches of one bank find no free fill line and are dropped.

@@ -62,7 +62,8 @@ Run   Level        Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow   DR
 031   tcu_bank     routed ECO, GDS   +19.1     0         +6.2 FF   0          0     \-
 031   tcu_prefetch signed off        +60.7     0         +6.5 FF   0          0     55.66% util.
 032   tcu_top      global route      -112.6    \-        \-        0          \-    \-
-033   tcu_top      detailed route    -36.3     -111      -16.1 SS  0          1     \-
+033   tcu_top      routed ECO, GDS   -65.2     -246      met       0          2     \-
+033   every level  flat timing       -75.9     -43,864   +0.2 FF   \-         \-    \-
 ===== ============ ================= ========= ========= ========= ========== ===== ============
 
 From run 008 on, hold is propagated-clock hold at the corner named, and the
@@ -107,9 +108,10 @@ synthesis with every scan chain's ends on free-clock flops and a wider
 slew margin in their routed ECOs.
 Run 032 gives a trial of the top with repeater bands on interim
 partition views, at the start of its first global-route repair round
-from the flow's estimate (stopped there). Run 033 gives the top with the
-bands on run 031's final views at its detailed route, from the flow's
-extraction; its routed ECO had not finished when this row was written.
+from the flow's estimate (stopped there). Run 033 gives sign-off's
+figures of the top with the bands on run 031's final views after its
+routed ECO (its DRC column counts the routing check's violations), and
+the flat timing of every level's final netlist and SPEF.
 Run 026 gives sign-off's figures of the top on the final partition views
 after its routed ECO (its DRC count covers 206 of 1026 windows and the
 three rules that stock blocks do not break), and the flat timing of every

@@ -33,18 +33,20 @@ electrical (1,004 slew pins, most at the strip crossings' far ends, and
 crossings' buffers at the logic ends' facing edges and was not adopted.
 The flow now gives every strip crossing a repeater half way, in bands of
 rows in the channels beside the prefetch partition (design-review row
-R3-3), and keeps each input's wire to its port buffer from repair. Run
-032 tried that at global route on interim views, and run 033 builds the
-top with it on run 031's final partition views: its detailed route reads
-setup -36.3 ps (run 028: -84.0 ps) and its repair rounds found 646 slew
-and capacitance violations (962), but its routed ECO's route converges
-slowly, held up where the global-route stage's hold cells crowd the
-bands' east ends (run 033's record). The top's sign-off figures below are
-still run 030's, made with the flow of the commit that adds run 030's
-record, not with the flow as it now stands.
+R3-3), and is meant to keep each input's wire to its port buffer from
+repair. Run 032 tried that at global route on interim views, and run 033
+built the top with it on run 031's final partition views to GDS and a
+full sign-off run: `SIGNOFF FAIL`, with setup -65.2 ps at SS on the
+parameter-list inputs (the input wires were not held after all), hold met
+at every corner, 577 slew pins (1,004 in run 030; 56 of them at
+crossings, most of the rest on the unbuffered `scan_en` net), 23
+capacitance pins, and three faults that the bands brought: 2 route
+violations with 1 short (routing and LVS) and a VSS drop of 8.30% (IR),
+where the bands meet the partitions' grid halo and the global-route
+stage's hold cells.
 The figures below come from commit `7d796ad` (run 031, partitions), from
-the commit that adds run 030's record (top) where the run says so, and
-from earlier runs otherwise. Open items are listed below and in
+the commit that adds run 033's sign-off record (top), and from earlier
+runs where the run says so. Open items are listed below and in
 `signoff/pending`.
 
 ## Targets and results
@@ -77,18 +79,18 @@ derate are estimates.
 | Line coverage | at least 90% | bank 100%, prefetch 99.2%, top 99.8% | `signoff --only coverage` | met |
 | Setup and hold, prefetch partition (routed ECO) | 0 ps | setup +60.7 ps at SS, hold +6.5 ps; `SIGNOFF PASS` | run 031 | met |
 | Setup and hold, bank partition | 0 ps | setup +19.1 ps at SS, hold +6.2 ps after the routed ECO; port skew 35.2 ps against 46.9 ps; `SIGNOFF OPEN` on slew (9 pins) only | run 031 | met (timing); sign-off open |
-| Setup and hold, top (routed ECO, final views) | 0 ps | setup -65.2 ps at SS (10 endpoints, parameter-list inputs), hold -10.0 ps at SS and -14.9 ps at FF; `scan_out[21]` met; routing clean; `SIGNOFF FAIL` | run 030 | open |
-| Setup and hold, flat with extracted parasitics | 0 ps | setup -129.4 ps at SS and +62.7 ps at FF, hold -3.1 ps at SS and +0.3 ps at FF | run 030 (`make timing-flat`) | open |
-| Cross-boundary hold, SS and FF | 0 ps | bank to top +0.3 ps at FF (-0.4 ps in run 028), top to bank +10.6 ps at FF, every other boundary at least +31.3 ps | run 030 (`make timing-hold`) | met |
-| Insertion delay | at most 595 ps | 591.5 ps at SS, 432.5 ps at FF | run 030 (`make timing-clock`) | met |
-| Skew across all flops | at most 100 ps | 132.5 ps at SS, 104.8 ps at FF | run 030 (`make timing-clock`) | open |
-| Tap arrival spread, SS and FF | at most 20 ps | 9.5 ps and 9.2 ps | run 030 (`make timing-clock`) | met |
-| Hold buffers | under 10% of cell area | prefetch 3.03%, bank 1.88%, top 6.00% | runs 031, 030 | met |
+| Setup and hold, top (routed ECO, final views) | 0 ps | setup -65.2 ps at SS (10 endpoints, parameter-list inputs); hold met at every corner; 2 route violations (1 short); `SIGNOFF FAIL` | run 033 | open |
+| Setup and hold, flat with extracted parasitics | 0 ps | setup -75.9 ps at SS and +86.8 ps at FF, hold +11.2 ps at SS and +0.2 ps at FF | run 033 (`make timing-flat`) | open |
+| Cross-boundary hold, SS and FF | 0 ps | bank to top +0.2 ps at FF, top to bank +12.1 ps at FF, every other boundary at least +16.9 ps | run 033 (`make timing-hold`) | met |
+| Insertion delay | at most 595 ps | 548.0 ps at SS, 398.2 ps at FF | run 033 (`make timing-clock`) | met |
+| Skew across all flops | at most 100 ps | 111.6 ps at SS, 97.3 ps at FF | run 033 (`make timing-clock`) | open |
+| Tap arrival spread, SS and FF | at most 20 ps | 6.8 ps and 6.4 ps | run 033 (`make timing-clock`) | met |
+| Hold buffers | under 10% of cell area | prefetch 3.03%, bank 1.88%, top 5.01% | runs 031, 033 | met |
 | Partition utilization | 56% | prefetch 55.66% against 56 +- 0.18, bank 55.56% against 56 +- 0.14 | run 031 | open |
-| Plain channels | at most 12 um | 4.344 um | run 030 (`make handoff-area`) | met |
-| SLVT share | at most 35% of cells | prefetch 6.65%, bank 22.25%, top 29.89%, die 22.50% | runs 031, 030 | met |
-| Static IR drop | 1% in a partition, 2% in the top | both partitions pass in run 025; the top passes sign-off's IR check in runs 028 and 030 (1.34% and 1.46% in run 027) | runs 025, 027, 030 | met |
-| Scan shift through every chain | every chain | all 22 chains of the top shifted from the die's pins with no wrong bit, every length as recorded, longest 943 flops, on run 030's routed database | runs 025, 030 (`make handoff-scan`) | met |
+| Plain channels | at most 12 um | 4.344 um | run 033 (`make handoff-area`) | met |
+| SLVT share | at most 35% of cells | prefetch 6.65%, bank 22.25%, top 28.64%, die 22.43% | runs 031, 033 | met |
+| Static IR drop | 1% in a partition, 2% in the top | both partitions pass in run 031; the top's VSS reads 8.30% in run 033 at a repeater in the north band, whose edge rail finds no strap (it passed in runs 028 and 030, before the bands) | runs 031, 033 | open |
+| Scan shift through every chain | every chain | all 22 chains of the top shifted from the die's pins with no wrong bit, every length as recorded, longest 943 flops, on run 033's routed database; both partitions pass in run 031 | runs 031, 033 (`make handoff-scan`) | met |
 | Four-state reset | no unknown control output | none | run 014, CI | met (RTL) |
 | Cells | about 111,000 | 105,799 synthesized (4 x 21,966, 6,110, 11,825) | synthesis | see below |
 | SRAM macros | 35 | 35 | RTL | met |
@@ -118,30 +120,31 @@ Open, each listed in `signoff/pending`:
   branch) is gone since each chain's ends take free-clock flops.
 - Prefetch partition (run 031): signed off. Its utilization is 55.66%
   against 56 +- 0.18.
-- Top (run 030): `SIGNOFF FAIL`. Setup -65.2 ps at SS (10 endpoints):
-  parameter-list inputs, whose 31 fF port wires from the north edge give
-  a 255 ps slew into a hold cell of the global-route stage (202.8 ps).
-  Hold -14.9 ps at FF on the same inputs. 1,004 pins over the slew limit,
-  most at the far ends of strip crossings (worst 1.172 ns), and 19 over
-  their capacitance limit in the parameter-list decoder. The levels check
-  fails on the bank's own run. The last global route is not repaired. The
-  copies read `credit_return` and `fill_write_req` across the strip,
-  which the bank's 375 ps output budget does not cover.
-- Crossing slew: three attempts missed it. Larger launch buffers leave 459
-  of 1,165 crossings over the limit, widening 300 of them did not route
-  (the router dropped the rule for congestion), and buffers at the logic
-  ends' facing edges (run 029) cut the global route's slew count by 18%
-  and cost 170 ps of setup. The fourth, a repeater half way in bands of
-  rows beside the prefetch partition (runs 032 and 033), has no sign-off
-  figure yet; the bands' east ends now also take the global-route stage's
-  hold cells, which crowd the routing there.
-- Flat timing (run 030): setup -129.4 ps at SS inside the banks (fill
-  data and set-state inputs through the bank's own input hold cells,
-  driven by the top's slow wires); hold -3.1 ps at SS.
-- Clock (run 030): skew 132.5 ps against 100 ps, from the banks' own
-  gated branches (each bank's flops spread about 94 ps).
-- Utilization: prefetch 55.66% and bank 55.54% in run
-  025 against 56% within one grid step. With low-Vt clock gates and the
+- Top (run 033): `SIGNOFF FAIL`. Setup -65.2 ps at SS (10 endpoints):
+  parameter-list inputs, where a hold cell of the global-route stage still
+  stands between the pin and the port buffer (the dont-touch meant for the
+  input wires did not reach the database; cause not found) and the
+  registers are clocked 72.6 ps before the register that the input delay
+  counts from. Hold meets at every corner. 577 pins over the slew limit at
+  SS (1,004 in run 030): 56 at crossings' receive buffers and repeaters
+  (worst 608.5 ps), about 430 scan-enable pins on the unbuffered
+  `scan_en` net. 23 pins over their capacitance limit in the
+  parameter-list decoder. 2 route violations and 1 short (LVS) at the
+  south band's east end, where 110 hold cells of the global-route stage
+  crowd the band's last rows. VSS drop 8.30% at the north band's edge row.
+  The levels check fails on the bank's own run. The copies read
+  `credit_return` and `fill_write_req` across the strip, which the bank's
+  375 ps output budget does not cover.
+- Crossing slew: three attempts without a repeater missed it (larger
+  launch buffers, wide wires, buffers at the ends' facing edges, runs 028
+  and 029). The fourth, a repeater half way in bands of rows beside the
+  prefetch partition (runs 032 and 033), took the crossings' slew pins to
+  56 (worst 608.5 ps against 1.172 ns), and brought the band faults above.
+- Flat timing (run 033): setup -75.9 ps at SS (parameter-list inputs,
+  then bank 3's park-queue and set-state registers); hold meets.
+- Clock (run 033): skew 111.6 ps at SS against 100 ps (97.3 ps at FF).
+- Utilization: prefetch 55.66% and bank 55.56% in run
+  031 against 56% within one grid step. With low-Vt clock gates and the
   repair on each route, the cells grew 1.296 and 1.277 times against the
   1.335 of the sizing rule, which also leaves out the tap cells (25.5 and
   70.7 um2).
