@@ -123,7 +123,10 @@ Sign-off (``signoff run signoff/tcu_top.toml --out build/signoff/tcu_top
 equivalence, RTL, gate-level simulation, mutants, clocks and DRC (206 of
 1,026 windows); failed routing, IR, LVS and slack; open electrical and
 levels (the bank's own run is OPEN). Slack failed also on the hold row,
-which had nothing left under it and is removed. Against run 030:
+which had nothing left under it and is removed. With the pending rows
+updated to this run, the six checks that did not pass, run again alone
+(``--only slack,routing,ir,lvs,electrical,levels`` into a folder of their
+own), read every one OPEN, none FAIL. Against run 030:
 
 ================================ ================= =================
 Item                             Run 030           Run 033
