@@ -133,10 +133,12 @@ $(call stage_run,$1,6_final,5_4_grt,detail_route.tcl)
 # Hold repair on the routed database, written as the ECO variant's own
 # 6_final views. Its database and GDS are the partition's final ones.
 # When the ECO's own route does not end clean, it leaves its placed
-# database, which is routed again in a new session.
+# database, which is routed again in a new session. Load pins over the
+# slew limit on the extracted wires then get buffers, in a session of
+# their own (eco_slew.tcl).
 $(call stage_hash,$1,6_eco,6_final,$(STAGE_TCL) flow/scripts/eco_hold.tcl \
     flow/scripts/eco_finish.tcl flow/scripts/eco_reroute.tcl flow/scripts/eco_route.tcl \
-    flow/scripts/clock_arrival.tcl flow/scripts/timing_report.tcl)
+    flow/scripts/eco_slew.tcl flow/scripts/clock_arrival.tcl flow/scripts/timing_report.tcl)
 $(call flow_final,$1)/6_final.odb: $(call flow_hash,$1,6_eco) $(call flow_results,$1)/6_final.odb
 	@rm -f $$@ $$(@D)/6_eco_placed.odb
 	$(call orfs,$1) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco
@@ -145,6 +147,8 @@ $(call flow_final,$1)/6_final.odb: $(call flow_hash,$1,6_eco) $(call flow_result
 	        RUN_LOG_NAME_STEM=6_eco_reroute; \
 	fi
 	@test -f $$@
+	$(call orfs,$1) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_slew.tcl RUN_LOG_NAME_STEM=6_eco_slew \
+	    || { rm -f $$@; exit 1; }
 
 # The flow's own stream-out merges the cells' GDS into the routed DEF. The
 # SRAMs have no GDS and stay empty cells.
