@@ -64,7 +64,8 @@ scripts of commit `f606912` up to its detailed route and of the commit that
 adds its sign-off record for its routed ECO; run 030 (the top's routed ECO
 on run 028's detailed route) with the flow scripts of the commit that adds
 its record; run 029 was a trial outside the committed flow; run 031 (both
-partitions) with the flow scripts of commit `7d796ad`; run 032 (a trial of
+partitions) with the flow scripts of commit `7d796ad`, run 034 (their
+ECO stage again, with the slew stage) with those of commit `b0a48bb`; run 032 (a trial of
 the top on interim views) and run 033 (the top) with those of commit
 `b454436`, run 033's routed ECO with those of commit `b96c01e`; earlier
 runs were made on earlier states. Figures that rest on placement or global-route parasitics, on
@@ -77,8 +78,8 @@ derate are estimates.
 | Hit latency | at most 11 cycles | 10 cycles | bench `workload` | met (RTL) |
 | Mutants caught | at least 85% | passes at every level; top 30 of 30 drawn and 20 of 20 control on the RTL with the grant copies (two mutants proven equivalent by `signoff`); prefetch and bank pass in run 025 | `signoff --only mutants` | met; bank 28 and prefetch 19 and 90 argued equivalent |
 | Line coverage | at least 90% | bank 100%, prefetch 99.2%, top 99.8% | `signoff --only coverage` | met |
-| Setup and hold, prefetch partition (routed ECO) | 0 ps | setup +60.7 ps at SS, hold +6.5 ps; `SIGNOFF PASS` | run 031 | met |
-| Setup and hold, bank partition | 0 ps | setup +19.1 ps at SS, hold +6.2 ps after the routed ECO; port skew 35.2 ps against 46.9 ps; `SIGNOFF OPEN` on slew (9 pins) only | run 031 | met (timing); sign-off open |
+| Setup and hold, prefetch partition (routed ECO) | 0 ps | setup +60.7 ps at SS, hold +6.5 ps; `SIGNOFF PASS` | runs 031, 034 | met |
+| Setup and hold, bank partition | 0 ps | setup +19.1 ps at SS, hold +6.2 ps after the routed ECO and its slew buffer; port skew 35.2 ps against 46.9 ps; `SIGNOFF PASS` | run 034 | met |
 | Setup and hold, top (routed ECO, final views) | 0 ps | setup -65.2 ps at SS (10 endpoints, parameter-list inputs); hold met at every corner; 2 route violations (1 short); `SIGNOFF FAIL` | run 033 | open |
 | Setup and hold, flat with extracted parasitics | 0 ps | setup -75.9 ps at SS and +86.8 ps at FF, hold +11.2 ps at SS and +0.2 ps at FF | run 033 (`make timing-flat`) | open |
 | Cross-boundary hold, SS and FF | 0 ps | bank to top +0.2 ps at FF, top to bank +12.1 ps at FF, every other boundary at least +16.9 ps | run 033 (`make timing-hold`) | met |
@@ -113,12 +114,11 @@ checks (`make handoff`, `make timing`).
 
 Open, each listed in `signoff/pending`:
 
-- Bank (run 031): after its routed ECO, `SIGNOFF OPEN` on slew only: 9
-  pins over 320 ps at SS (worst 323.4 ps), all loads of one net that the
-  ECO's electrical repair made and timed on its estimate before routing.
-  Its port skew miss of run 025 (the first flop of scan chain 3 on a gated
-  branch) is gone since each chain's ends take free-clock flops.
-- Prefetch partition (run 031): signed off. Its utilization is 55.66%
+- Bank (run 034): signed off. A session after its routed ECO gives the
+  load pins over the slew limit on the extracted wires a buffer among
+  them; the 9 pins of run 031 took one. Its utilization is 55.56% against
+  56 +- 0.14.
+- Prefetch partition (runs 031 and 034): signed off. Its utilization is 55.66%
   against 56 +- 0.18.
 - Top (run 033): `SIGNOFF FAIL`. Setup -65.2 ps at SS (10 endpoints):
   parameter-list inputs, where a hold cell of the global-route stage still
