@@ -100,11 +100,12 @@ TOP_CLOCK := $(TOP_OPEN) flow/scripts/clock_arrival.tcl flow/scripts/timing_repo
     $(TOP_BLOCK_CLOCKS)
 
 $(eval $(call stage_hash,tcu_top,5_3_cts,5_2_detail,$(TOP_CLOCK) $(TOP_DIR)/clock_top.tcl \
-    $(TOP_DIR)/htree_top.tcl))
+    $(TOP_DIR)/htree_top.tcl $(TOP_DIR)/bands_top.tcl))
 $(call flow_hash,tcu_top,5_3_cts): $(TOP_RESULTS)/5_2_detail.odb
 $(eval $(call top_stage_run,5_3_cts,$(TOP_DIR)/clock_top.tcl))
 
-$(eval $(call stage_hash,tcu_top,5_4_grt,5_3_cts,$(TOP_CLOCK) $(TOP_DIR)/route_top.tcl $(TOP_BLOCK_M5)))
+$(eval $(call stage_hash,tcu_top,5_4_grt,5_3_cts,$(TOP_CLOCK) $(TOP_DIR)/route_top.tcl \
+    $(TOP_DIR)/bands_top.tcl $(TOP_BLOCK_M5)))
 $(call flow_hash,tcu_top,5_4_grt): $(TOP_RESULTS)/5_3_cts.odb
 $(eval $(call top_stage_run,5_4_grt,$(TOP_DIR)/route_top.tcl))
 
@@ -118,7 +119,8 @@ TOP_FINAL := $(call flow_final,tcu_top)
 
 # eco_top.tcl saves its placed database, and eco_top_reroute.tcl routes it
 # in a new session.
-$(eval $(call stage_hash,tcu_top,6_eco,6_final,$(TOP_CLOCK) $(TOP_DIR)/eco_top.tcl \
+$(eval $(call stage_hash,tcu_top,6_eco,6_final,$(TOP_CLOCK) $(TOP_DIR)/eco_top.tcl $(TOP_DIR)/bands_top.tcl \
+    $(TOP_DIR)/electrical_top.tcl \
     $(TOP_DIR)/eco_top_route.tcl $(TOP_DIR)/eco_top_reroute.tcl $(TOP_DIR)/eco_top_finish.tcl \
     flow/scripts/eco_route.tcl))
 $(call flow_hash,tcu_top,6_eco): $(TOP_RESULTS)/6_final.odb

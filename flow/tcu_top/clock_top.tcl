@@ -147,6 +147,8 @@ repair_timing {*}$setup_repair
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
 set_dont_use [get_lib_cells */HB*]
+source $::env(TCU_LEVEL_DIR)/bands_top.tcl
+delay_cells_out_of_bands
 global_connect
 
 # A repair buffer on a wire over a partition finds no row nearby (DPL-0036

@@ -129,7 +129,11 @@ foreach bterm [$block getBTerms] {
     if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
         continue
     }
-    set_dont_touch [get_nets [sta_name [$net getName]]]
+    # On the database net: set_dont_touch on the net that get_nets found
+    # did not reach the database for these port nets (run 033's placed
+    # database had none of the 773 marked), though it did for the
+    # crossings.
+    $net setDoNotTouch 1
     incr held_inputs
 }
 puts "input wires held from the repair: $held_inputs"
@@ -331,7 +335,12 @@ foreach inst [$block getInsts] {
 # Legalization
 # ---------------------------------------------------------------------------
 
-detailed_placement
+# With the bands one row narrower (6 rows each), the 300 or so repeaters
+# of the return path's crossings, whose half-way points lie close
+# together, found no site within the legalizer's default reach of 500
+# sites (DPL-0036 on 56 of them). The legalizer may move a cell as far as
+# in the later stages.
+detailed_placement -max_displacement {240 120}
 optimize_mirroring
 
 # check_placement stops on a range error while groups exist. Every cell is
@@ -346,6 +355,17 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 check_placement -verbose
+
+# Every held input wire and crossing must reach the database
+set held_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} { incr held_nets }
+}
+if {$held_nets < $held_inputs} {
+    error "$held_nets port nets are held in the database, $held_inputs were marked"
+}
+puts "port nets held in the database: $held_nets"
 
 check_macros
 check_supplies legal

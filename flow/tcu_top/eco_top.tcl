@@ -56,8 +56,13 @@ global_route -start_incremental
 # electrical repair, besides the strip crossings' far ends. The crossings
 # themselves keep their dont-touch, so a repeater goes only on a net
 # within one end; the wire-length limit is above the die width, as in the
-# earlier stages.
+# earlier stages. The scan enable's case analysis is lifted for it, as in
+# the global route stage.
+unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length 500
+source $::env(TCU_LEVEL_DIR)/electrical_top.tcl
+buffer_electrical_violations
+set_case_analysis 0 [get_ports scan_en]
 
 # Setup by sizing only. A repeater on a strip crossing would stand over a
 # partition, where there are no rows. Buffers are not removed either: the
@@ -181,6 +186,8 @@ foreach round {1 2 3 4 5 6 7 8} {
 }
 puts "eco: $delay_buffers hold buffers at endpoint pins, [dict size $given_up] endpoints left without room for one"
 set_dont_use [get_lib_cells */HB*]
+source $::env(TCU_LEVEL_DIR)/bands_top.tcl
+delay_cells_out_of_bands $placed
 global_connect
 
 # Only new and resized cells may move

@@ -93,17 +93,19 @@ foreach side {west east} {
 # 90 um of M7 between the ends, and with no repeater on the way 1,004 far
 # ends were over the slew limit at SS (run 030). Larger launch buffers,
 # wide wires and buffers at the ends' facing edges each missed it (runs 028
-# and 029). In these bands a crossing takes one repeater half way. On the
-# prefetch partition's side the band stays one row further off: a rail on
-# the halo's edge found no M5 strap to join (PDN-0178).
+# and 029). In these bands a crossing takes one repeater half way. On both
+# sides the band stays one row further off than the halo: a rail on the
+# halo's edge finds no M5 strap to join. On the prefetch partition's side
+# the grid stage said so (PDN-0178); on the banks' side it said nothing,
+# and sign-off read 8.30% of VSS drop at a repeater in that row (run 033).
 set halo 1.08
-set halo_prefetch [expr {$halo + 0.27}]
+set halo_band [expr {$halo + 0.27}]
 set band(south) [list [expr {[$prefetch_box xMin] / double($dbu)}] \
-    [expr {$strip_bottom - $channel + $halo}] \
-    [expr {[$prefetch_box xMax] / double($dbu)}] [expr {$strip_bottom - $halo_prefetch}]]
+    [expr {$strip_bottom - $channel + $halo_band}] \
+    [expr {[$prefetch_box xMax] / double($dbu)}] [expr {$strip_bottom - $halo_band}]]
 set band(north) [list [expr {[$prefetch_box xMin] / double($dbu)}] \
-    [expr {$strip_top + $halo_prefetch}] \
-    [expr {[$prefetch_box xMax] / double($dbu)}] [expr {$strip_top + $channel - $halo}]]
+    [expr {$strip_top + $halo_band}] \
+    [expr {[$prefetch_box xMax] / double($dbu)}] [expr {$strip_top + $channel - $halo_band}]]
 foreach side {south north} {
     puts [format "repeater band %-5s %8.3f %8.3f %8.3f %8.3f" $side {*}$band($side)]
 }

@@ -142,13 +142,27 @@ report_clock_top 5_4_grt_before_repair
 # routed again from the start. In the router's incremental mode the
 # electrical repair alone took 14 minutes (run 019), and the partitions'
 # setup repair stopped there with GRT-0229 (run 018).
+#
+# scan_en is held at 0 by the functional case analysis, so only the clock
+# tree stage's repair, on placement estimates of M6 and M7, had buffered
+# it. Routed on the lower layers, a buffer there drove 103 scan-enable
+# pins at 460.8 ps, and sign-off found 448 of them over the slew limit at
+# SS (run 033). The case is lifted for each electrical repair here, on the
+# global route's parasitics.
+source $::env(TCU_LEVEL_DIR)/bands_top.tcl
+proc repair_electrical {} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -max_wire_length 500
+    set_case_analysis 0 [get_ports scan_en]
+}
 set setup_repair [list -setup -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap -skip_gate_cloning]
 set hold_margin 5
-repair_design -max_wire_length 500
+repair_electrical
 repair_timing {*}$setup_repair
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
 set_dont_use [get_lib_cells */HB*]
+delay_cells_out_of_bands
 global_connect
 
 # Slew repeaters on wires that cross a partition are placed over it, where
@@ -182,11 +196,12 @@ foreach round {1 2} {
         $worst $electrical $round]
     if {$worst >= $setup_margin && $electrical == 0} { break }
     widen_failing_crossings $setup_margin
-    repair_design -max_wire_length 500
+    repair_electrical
     repair_timing {*}$setup_repair -setup_margin $setup_margin
     unset_dont_use [get_lib_cells */HB*]
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
     set_dont_use [get_lib_cells */HB*]
+    delay_cells_out_of_bands
     global_connect
     detailed_placement -max_displacement {240 120}
     check_placement -verbose
