@@ -66,6 +66,7 @@ Run   Level        Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow   DR
 033   every level  flat timing       -75.9     -43,864   +0.2 FF   \-         \-    \-
 034   tcu_bank     signed off        +19.1     0         +6.2 FF   0          0     55.56% util.
 034   tcu_prefetch signed off        +60.7     0         +6.5 FF   0          0     55.66% util.
+035   tcu_top      global route      -269.0    \-        \-        \-         \-    \-
 ===== ============ ================= ========= ========= ========= ========== ===== ============
 
 From run 008 on, hold is propagated-clock hold at the corner named, and the
@@ -116,6 +117,8 @@ routed ECO (its DRC column counts the routing check's violations), and
 the flat timing of every level's final netlist and SPEF.
 Run 034 gives sign-off's figures of both partitions after a slew buffer
 stage on their routed, extracted wires (both ``SIGNOFF PASS``).
+Run 035 gives the top with the bands' faults addressed up to its global
+route's first repair round, from the flow's estimate (stopped there).
 Run 026 gives sign-off's figures of the top on the final partition views
 after its routed ECO (its DRC count covers 206 of 1026 windows and the
 three rules that stock blocks do not break), and the flat timing of every

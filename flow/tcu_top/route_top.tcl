@@ -155,13 +155,39 @@ proc repair_electrical {} {
     repair_design -max_wire_length 500
     set_case_analysis 0 [get_ports scan_en]
 }
+# Nets with a non-default rule (the widened strip crossings, beside the
+# clock's own) are held from the repair while it runs. In run 035 the
+# setup repair of the first round stopped the stage (ODB-0445, "No
+# undo_updateField support for type dbTechNonDefaultRule") when it undid a
+# move, after the crossings of failing paths had been widened; the rule's
+# object has no undo in the repair's journal. The nets get their own
+# dont-touch state back after the repair.
+proc hold_wide_nets {} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    puts "nets with a non-default rule held from the repair: [llength $held]"
+    return $held
+}
+proc release_wide_nets {held} {
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+}
+
 set setup_repair [list -setup -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap -skip_gate_cloning]
 set hold_margin 5
+set wide_held [hold_wide_nets]
 repair_electrical
 repair_timing {*}$setup_repair
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
 set_dont_use [get_lib_cells */HB*]
+release_wide_nets $wide_held
 delay_cells_out_of_bands
 global_connect
 
@@ -196,11 +222,13 @@ foreach round {1 2} {
         $worst $electrical $round]
     if {$worst >= $setup_margin && $electrical == 0} { break }
     widen_failing_crossings $setup_margin
+    set wide_held [hold_wide_nets]
     repair_electrical
     repair_timing {*}$setup_repair -setup_margin $setup_margin
     unset_dont_use [get_lib_cells */HB*]
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
     set_dont_use [get_lib_cells */HB*]
+    release_wide_nets $wide_held
     delay_cells_out_of_bands
     global_connect
     detailed_placement -max_displacement {240 120}

@@ -132,9 +132,20 @@ Open, each listed in `signoff/pending`:
   parameter-list decoder. 2 route violations and 1 short (LVS) at the
   south band's east end, where 110 hold cells of the global-route stage
   crowd the band's last rows. VSS drop 8.30% at the north band's edge row.
-  The levels check fails on the bank's own run. The copies read
+  The levels check no longer fails: the bank is signed off (run 034).
+  The copies read
   `credit_return` and `fill_write_req` across the strip, which the bank's
   375 ps output budget does not cover.
+- Top, run 035 (flow of commit `ca1eb33` and later, on run 034's views):
+  bands one row off the banks' halo, hold cells moved out of the bands to
+  their loads, input wires held on the database nets, `scan_en` freed for
+  each electrical repair, ECO buffers for what `repair_design` leaves.
+  Its first global route read -246.2 ps at SS (run 033: -132.1 ps) on
+  bank 3's `credit_return` into the grant logic, and its first repair
+  round stopped on ODB-0445 (undo of a non-default rule); the stage now
+  holds the wide nets from the repair. It has no detailed route, GDS or
+  sign-off yet, so the top's figures above are still run 033's (record
+  035 gives the state reached).
 - Crossing slew: three attempts without a repeater missed it (larger
   launch buffers, wide wires, buffers at the ends' facing edges, runs 028
   and 029). The fourth, a repeater half way in bands of rows beside the
