@@ -2219,23 +2219,25 @@ module tcu_tb;
             expect_l2_count(line, 1, $sformatf("prefetch %0d cycles after the last beat of a held line", offset));
         end
 
-        // Two prefetches hold both fill lines of bank 1 and a third waits in
-        // its slot. However early the third arrives, it must reach L2 a fixed
+        // Prefetches hold every fill line of bank 1 and one more waits in
+        // its slot. However early that one arrives, it must reach L2 a fixed
         // time after the first line's last beat, since the slot may send it
         // only once that line is free.
         for (int offset = 0; offset < 8; offset++) begin
             int beat_cycle;
             int delay;
-            logic [31:0] held [2];
+            logic [31:0] held [FILL_LINES];
             set_l2(40 + offset, 0, 0, 1'b0, 100);
-            for (int index = 0; index < 2; index++) begin
-                held[index] = line_of(1, 10 + 3 * offset + index, 24'hEC0);
+            for (int index = 0; index < FILL_LINES; index++) begin
+                held[index] = line_of(1, 10 + 4 * offset + index, 24'hEC0);
                 prefetch_line(held[index]);
             end
             wait_l2_request(held[0], 200);
             beat_cycle = last_beat_cycle(held[0]);
-            wait_l2_request(held[1], 200);
-            line = line_of(1, 12 + 3 * offset, 24'hEC0);
+            for (int index = 1; index < FILL_LINES; index++) begin
+                wait_l2_request(held[index], 200);
+            end
+            line = line_of(1, 10 + 4 * offset + FILL_LINES, 24'hEC0);
             prefetch_line(line);
             wait_l2_request(line, 400);
             delay = l2_cycle[line] - beat_cycle;
