@@ -1182,15 +1182,21 @@ module tcu_tb;
     // -----------------------------------------------------------------------
 
     task automatic reset_with_fills_owed(int tag_base);
+        int start;
         int ready_rise;
         logic [31:0] prefetched;
 
-        // misses in flight, with L2 slow
+        // misses in flight on three quarters of the fill lines, with L2 slow
         set_l2(40, 40, 4, 1'b1, 100);
         for (int index = 0; index < 24; index++) begin
             lookup(index % 4, line_of(index % 4, index, tag_base + index));
         end
-        while (l2_tags_busy < 6) begin
+        start = cycle;
+        while (l2_tags_busy < 3 * FILL_LINES) begin
+            if (cycle - start > 200) begin
+                fail($sformatf("%0d fills owed before the reset, expected %0d", l2_tags_busy, 3 * FILL_LINES));
+                break;
+            end
             wait_cycles(1);
         end
         for (int port = 0; port < 4; port++) begin
