@@ -397,7 +397,6 @@ module tcu_tb;
                 reset_active = 1'b1;
                 reset_e = cycle + 1;
                 reset_f = 1 << 30;
-                l2_idle_needed = 1'b1;
             end
             gpu_rst_n = 1'b0;
             reset_owed--;
@@ -514,8 +513,10 @@ module tcu_tb;
     // L2 model
     // -----------------------------------------------------------------------
 
+    // L2 is not reset, so it may take a miss at edge e, the last edge before
+    // the reset takes effect.
     function automatic void drive_l2_ready();
-        if (reset_active || l2_ready_hold) begin
+        if ((reset_active && cycle >= reset_e) || l2_ready_hold) begin
             l2_req_ready = 1'b0;
         end else begin
             l2_req_ready = random_below(100) < l2_ready_percent;
@@ -528,6 +529,12 @@ module tcu_tb;
         int          bank;
         int          latency;
         int          first;
+
+        // A transfer at edge e is seen in cycle e - 1 and comes before the
+        // reset, so the wait for l2_idle starts in cycle e.
+        if (cycle == reset_e) begin
+            l2_idle_needed = 1'b1;
+        end
         if (l2_req_valid !== 1'b1 || (cycle >= reset_e && cycle <= reset_e + 1)) begin
             return;
         end
@@ -1241,6 +1248,51 @@ module tcu_tb;
         lookup_wait(2, prefetched, HIT_LATENCY);
     endtask
 
+    // L2 takes a miss at edge e. Its fill arrives after the reset, while the
+    // same line of the same bank waits again under the same tag, and must be
+    // discarded. The new data generation shows a stale beat that was used.
+    task automatic reset_at_l2_transfer(int tag);
+        logic [31:0] line;
+        int start;
+        wait_quiet(20, 2000);
+        set_l2(30, 0, 0, 1'b0, 100);
+        l2_ready_hold = 1'b1;
+        line = line_of(1, 12, tag);
+        lookup(1, line);
+        start = cycle;
+        while (l2_req_valid !== 1'b1) begin
+            if (cycle - start > 40) begin
+                fail($sformatf("no L2 request for line %08h", line));
+                break;
+            end
+            wait_cycles(1);
+        end
+
+        // L2 ready in cycle e - 1 alone
+        l2_ready_hold = 1'b0;
+        reset_owed = 2;
+        wait_cycles(1);
+        if (!l2_cycle.exists(line) || l2_cycle[line] != reset_e - 1) begin
+            fail($sformatf("L2 did not take line %08h at reset edge %0d", line, reset_e));
+        end
+
+        // the same line with new data, in the first ready cycle
+        generation++;
+        generation_floor = generation;
+        wait_cycles(2);
+        lookup(1, line);
+        wait_ready(40);
+        wait_drain(1000);
+        if (accepted_first_ready == 0) begin
+            fail("no request accepted in the first ready cycle after a reset at an L2 transfer");
+        end
+        expect_l2_count(line, 2, "miss taken at the reset edge and again after it");
+        if (l2_cycle[line] <= reset_e + 30) begin
+            fail($sformatf("line %08h requested again in cycle %0d, before the fill owed from edge %0d",
+                           line, l2_cycle[line], reset_e));
+        end
+    endtask
+
     task automatic test_reset();
         logic [31:0] lines [$];
         set_l2(4, 8, 2, 1'b1, 100);
@@ -1250,6 +1302,7 @@ module tcu_tb;
         warm(lines);
         reset_with_fills_owed(24'h500);
         reset_with_fills_owed(24'h600);
+        reset_at_l2_transfer(24'h700);
 
         // a short reset with hits in flight and no fill owed
         set_l2(4, 8, 2, 1'b1, 100);
