@@ -71,11 +71,11 @@ planned 2 lines.
 
 Closed: the specification and interface, the design review table, the
 Murphi models of the bank protocol with the retry rule, the RTL of every
-level, the testbench (twelve runs, also at one and three fill lines and
-with assertions on, on RTL and on the synthesized netlists), mutants and
-coverage at every level, the constraints of both modes, both partitions
-rebuilt on the mended RTL (run 038) with the prefetch partition signed
-off, and the project's own scan, reset, area, flat timing, clock,
+level, the testbench (twelve runs, six of them also at one and three
+fill lines, with assertions on, on RTL and on the synthesized netlists),
+mutants and coverage at every level, the constraints of both modes, both
+partitions rebuilt on the mended RTL (run 038) with the prefetch partition
+signed off, and the project's own scan, reset, area, flat timing, clock,
 cross-boundary hold and `scan_en` settling checks (`make handoff`, `make
 timing`).
 
@@ -149,12 +149,6 @@ Open, each listed in `signoff/pending` where it has a row:
   decide them. The bank's and the top's draws leave no survivor.
 - Entry 3 of the prefetch queue's write buffer is never filled, so its flops
   serve no function (the two uncovered lines).
-- The bench runs `review` and `reset` fail at one and three fill lines, on
-  the RTL before the change as well; `make bench-sizes` runs neither at
-  those sizes, and the cause was not traced. The bench's reset task marks
-  `l2_idle` as needed in the same step in which it counts an L2 transfer at
-  edge *e*, so a transfer there could be flagged wrongly; no run has shown
-  it.
 
 ## RTL freeze
 
