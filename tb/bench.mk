@@ -30,15 +30,14 @@ check-model:
 # ---------------------------------------------------------------------------
 
 # The sign-off bench builds the RTL at its default size without assertions.
-# Here every run is repeated at the default size with the RTL's assertions
-# on, and the park-queue, credit, prefetch, reset and review cases at one and
+# Here every run is repeated with the RTL's assertions on, at one, two and
 # three fill lines, built by Verilator with the project's own SRAM and
 # clock-gate models.
 VERILATOR   ?= verilator
 RTL_FILES   := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIZE_TESTS_1 := prefetch reset dr2 dr4 dr6 review
+SIZE_TESTS_1 := workload conflicts misses prefetch config reset dr1 dr2 dr3_dr5 dr4 dr6 review
 SIZE_TESTS_2 := workload conflicts misses prefetch config reset dr1 dr2 dr3_dr5 dr4 dr6 review
-SIZE_TESTS_3 := prefetch reset dr2 dr4 dr6 review
+SIZE_TESTS_3 := workload conflicts misses prefetch config reset dr1 dr2 dr3_dr5 dr4 dr6 review
 
 .PHONY: bench-sizes bench-size-1 bench-size-2 bench-size-3
 

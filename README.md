@@ -71,8 +71,8 @@ planned 2 lines.
 
 Closed: the specification and interface, the design review table, the
 Murphi models of the bank protocol with the retry rule, the RTL of every
-level, the testbench (twelve runs, six of them also at one and three
-fill lines, with assertions on, on RTL and on the synthesized netlists),
+level, the testbench (twelve runs, each also at one and three fill lines
+with assertions on, on RTL and on the synthesized netlists),
 mutants and coverage at every level, the constraints of both modes, both
 partitions rebuilt on the mended RTL (run 038) with the prefetch partition
 signed off, and the project's own scan, reset, area, flat timing, clock,
