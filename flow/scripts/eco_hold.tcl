@@ -56,58 +56,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Useful skew at capture registers
-# A register clocked before the mean arrival that misses setup gets a buffer
-# of its own on its leaf net, ahead of the repair, where the paths that it
-# launches and its hold keep a wide margin. On the bank, the pin-state
-# registers behind oldest_tile missed by up to 10.2 ps at SS in sign-off and
-# by 1.3 ps here, while their own paths kept over 200 ps and their hold at
-# FF over 37 ps (run 038). The setup margin covers that gap. Other
-# registers on their leaves stay put.
-set skew_setup_margin 15
-set skew_launch_margin 100
-set skew_hold_margin 25
-set skew_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
-
-set skew_times {}
-foreach pin [clock_sinks registers] {
-    lappend skew_times [clock_arrival $pin slow]
-}
-set skew_mean [expr {[tcl::mathop::+ {*}$skew_times] / [llength $skew_times]}]
-
-# A path list lasts only until the next search, so the endpoints are
-# named first.
-set skew_endpoints [lmap path [find_timing_paths -path_delay max -slack_max $skew_setup_margin \
-        -group_path_count 1000 -endpoint_path_count 1] {
-    get_full_name [get_property $path endpoint]
-}]
-
-set skew_leaves [dict create]
-foreach endpoint $skew_endpoints {
-    if {![string match */D $endpoint]} { continue }
-    set register [string range $endpoint 0 end-2]
-    set clock_pin [get_pins -quiet $register/CLK]
-    if {[llength $clock_pin] == 0} { continue }
-    if {[clock_arrival $clock_pin slow] >= $skew_mean} { continue }
-
-    set launch [find_timing_paths -path_delay max -from $clock_pin]
-    if {[llength $launch] > 0 && [get_property [lindex $launch 0] slack] < $skew_launch_margin} { continue }
-    set hold [find_timing_paths -path_delay min -to [get_pins $endpoint]]
-    if {[llength $hold] > 0 && [get_property [lindex $hold 0] slack] < $skew_hold_margin} { continue }
-
-    set leaf [get_full_name [get_nets -of_objects $clock_pin]]
-    dict lappend skew_leaves $leaf $clock_pin
-}
-
-set skew_buffers 0
-dict for {leaf pins} $skew_leaves {
-    incr skew_buffers
-    insert_buffer -buffer_cell $skew_cell -load_pins $pins \
-        -buffer_name eco_skew_$skew_buffers -net_name eco_skew_net_$skew_buffers
-    puts "eco: skew buffer $skew_buffers on $leaf for [llength $pins] registers"
-}
-puts [format "eco: %d skew buffers, mean register clock %.1f ps at SS" $skew_buffers $skew_mean]
-
 # Slew and setup first. On the bank, 141 texel pre-select pins were over
 # the slew limit at SS and 22 set-state and clock-gate endpoints missed
 # setup by up to 10.8 ps in the routed database (run 018). Repaired with a
