@@ -106,6 +106,18 @@ foreach net [dict keys $widened] {
 }
 puts "eco: [dict size $widened] strip crossings widened, $unread path points not read"
 
+# Paths from the functional inputs are left to the delay cells below, which
+# read each cell's setup cost after it goes in. The repair's setup guard
+# reads the design's worst slack, which another endpoint held at -2.1 ps,
+# and its estimate of the new wires is short. It put two HB4xp67 behind the
+# gpu_rst_n port buffer for 3 ps of hold at FF, 297 ps at SS after the
+# route, and u_reset/pin_q missed setup by 69.3 ps (run 040).
+set functional_inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} { lappend functional_inputs $port }
+}
+set_false_path -hold -from $functional_inputs
+
 unset_dont_use [get_lib_cells */HB*]
 set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
@@ -117,6 +129,18 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
+unset_path_exceptions -hold -from $functional_inputs
+
+# The hold repairs with the case lifted put their cells on the scan_en port
+# net itself, beside its launch buffer and bank 0's pin, and sign-off found
+# the port meeting logic with no buffer between (run 040). One buffer goes
+# back behind the port for every load.
+set enable_net [get_nets scan_en]
+if {[llength [get_pins -of_objects $enable_net]] > 1} {
+    insert_buffer -net $enable_net -buffer_cell [lindex [get_lib_cells */BUFx10_ASAP7_75t_SL] 0] \
+        -buffer_name scan_en_port_buffer -net_name scan_en_port_net
+    puts "eco: scan_en port buffer inserted"
+}
 
 # Endpoints that the repair leaves (RSZ-0064) get delay cells at their pin,
 # one per round. The repair left all 379 input-port endpoints of the routed
