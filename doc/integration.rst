@@ -42,7 +42,10 @@ settling time below before the clock edge that is to see its new value. The
 settling time is counted back from the clock edge at the register that the
 input delay refers to, at SS. Each partition's figure comes from ``make
 timing-shift`` run on that partition's final netlist and parasitics alone,
-with its own shift SDC (run 038).
+with its own shift SDC (run 038). The die's figure comes from the same
+check on every level's final netlist and parasitics together, with the
+top's shift SDC (run 042, on run 038's partitions), and it is the one that
+binds the integrator.
 
 The settling times are listed below.
 
@@ -51,13 +54,8 @@ Level                Budget (ps)  SS (ps)    Note
 ==================== ============ ========== ==========================================
 ``tcu_bank``         615          2,334.9    from the partition's own ``scan_en`` pin
 ``tcu_prefetch``     615          1,468.0    from the partition's own ``scan_en`` pin
-``tcu_top``          515          open       not yet measured on run 038's partitions
+``tcu_top``          515          2,826.6    from the die's ``scan_en`` pin (1,686.0 ps at FF)
 ==================== ============ ========== ==========================================
-
-A partition's budget is 100 ps above the top's, so the settling time at the
-die's pin is at most the largest partition figure plus 100 ps (2,434.9 ps)
-while the top meets its share of the budget. That share has not been
-measured.
 
 ``gpu_rst_n`` is synchronous and active low and must be held low for at least
 four cycles. A reset of ``gpu_clk`` alone is supported: L2 need not be reset
