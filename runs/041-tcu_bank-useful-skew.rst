@@ -30,14 +30,14 @@ leaves.
 3. Results
 ==========
 
-=============================== ============ ============
-Flow figure, SS                 Run 038      Run 041
-=============================== ============ ============
-Setup before the repair         -4.1 ps      -24.5 ps
-Endpoints under the 20 ps margin 269         907
-Setup after the ECO             -8.9 ps      -40.7 ps
-TNS after the ECO               -39.8 ps     -5,147.9 ps
-=============================== ============ ============
+================================= ============ ============
+Flow figure, SS                   Run 038      Run 041
+================================= ============ ============
+Setup before the repair           -4.1 ps      -24.5 ps
+Endpoints under the 20 ps margin  269          907
+Setup after the ECO               -8.9 ps      -40.7 ps
+TNS after the ECO                 -39.8 ps     -5,147.9 ps
+================================= ============ ============
 
 The register that the constraints take as the input delays' reference
 moved. In run 038 it is a pin-state register at 248.8 ps (late clock at

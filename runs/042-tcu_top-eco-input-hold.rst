@@ -2,9 +2,9 @@
 .. 042-tcu_top-eco-input-hold.rst : top ECO with measured input hold cells
 .. ---------------------------------------------------------------------------
 
-===================================================================
+======================================================================
 042 Top: input hold by measured delay cells, ``scan_en`` port buffer
-===================================================================
+======================================================================
 
 1. Cause
 ========

@@ -74,6 +74,10 @@ Run   Level        Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow   DR
 038   tcu_prefetch signed off        +54.9     0         +6.0 FF   0          0     57.95% util.
 039   tcu_top      global route      -5.6      -5.6      +4.8 FF   0          \-    \-
 039   tcu_top      detailed route    -29.9     -43       -31.2 FF  \-         1     \-
+040   tcu_top      routed ECO, GDS   -68.5     -89       +1.0 FF   0          1     21,195 cells
+041   tcu_bank     routed ECO trial  -40.7     -5,148    +3.2 FF   \-         \-    \-
+042   tcu_top      routed ECO, GDS   -7.3      -9        +0.9 FF   0          1     21,352 cells
+042   every level  flat timing       -65.5     -2,555    -1.1 FF   \-         \-    \-
 ===== ============ ================= ========= ========= ========= ========== ===== ============
 
 From run 008 on, hold is propagated-clock hold at the corner named, and the
@@ -138,6 +142,13 @@ Run 039 gives the top on run 038's partitions at the end of its global
 route, from the flow's estimate, and after its detailed route, from the
 flow's extraction (interim; its DRC column counts the router's
 violations).
+Run 040 gives sign-off's figures of the top on run 038's partitions after
+its routed ECO (its DRC column counts the routing check's violations).
+Run 041 gives a trial of skew buffers in the bank's routed ECO, from the
+flow's extraction; it was not kept. Run 042 gives sign-off's figures of
+the top after its routed ECO with the input hold change, on run 039's
+detailed route and run 038's partitions, and the flat timing of every
+level's final netlist and SPEF.
 Run 026 gives sign-off's figures of the top on the final partition views
 after its routed ECO (its DRC count covers 206 of 1026 windows and the
 three rules that stock blocks do not break), and the flat timing of every
