@@ -50,6 +50,10 @@ gave 9 to 31 ps of hold for 24 to 53 ps of setup::
 The route of every net in a new session ended its 40 passes with the same
 single M2 spacing violation.
 
+The repeated sign-off run read ``SIGNOFF OPEN``: 25 checks pass, and
+routing, slack, electrical and levels fail only on items of the pending
+list (levels reads the bank's run 038 as open). Power is 242.1 mW.
+
 ============================== ============================= =============================
 Item                           Run 040                       Run 042
 ============================== ============================= =============================

@@ -33,17 +33,17 @@ tcu_prefetch,timed_endpoints,10577
 tcu_prefetch,wire_length_um,50664.8
 tcu_top,bench_hit_latency_cycles,10
 tcu_top,bench_lookups_per_cycle,4
-tcu_top,bench_workload_end_ns,6577.3
-tcu_top,bench_workload_start_ns,5245.3
-tcu_top,cell_area_um2,3752.16
+tcu_top,bench_workload_end_ns,8003
+tcu_top,bench_workload_start_ns,6671.1
+tcu_top,cell_area_um2,3717.27
 tcu_top,core_area_um2,97777.9
 tcu_top,die_area_um2,97777.9
 tcu_top,excepted_endpoints,0
-tcu_top,exceptions,2
-tcu_top,hold_slack_ns,0.000912
+tcu_top,exceptions,1
+tcu_top,hold_slack_ns,0.000881
 tcu_top,period_ns,0.938
-tcu_top,power_mw,244.816
-tcu_top,setup_slack_ns,-0.018438
-tcu_top,synth_cells,12744
-tcu_top,timed_endpoints,19764
-tcu_top,wire_length_um,833564
+tcu_top,power_mw,242.075
+tcu_top,setup_slack_ns,-0.007267
+tcu_top,synth_cells,12760
+tcu_top,timed_endpoints,23595
+tcu_top,wire_length_um,839339
