@@ -328,14 +328,12 @@ module tcu_bank (
 
     // prefetch
     wire        prefetch_pin_line;
-    wire        prefetch_pin_way;
     wire        prefetch_miss;
 
     // A line whose fill write is done is pinned in the array, or dropped when
     // it is held only by the fill buffer, because a second line must not be
     // allocated while the first still matches.
     assign prefetch_pin_line = !prefetch_tile_done && unwritten_match;
-    assign prefetch_pin_way = !prefetch_tile_done && !unwritten_match && tag_hit;
     assign prefetch_miss = !prefetch_tile_done && !match && !tag_hit && !all_pinned;
 
     // fill write
@@ -356,7 +354,10 @@ module tcu_bank (
     reg  [7:0]  new_slot;
     reg  [2:0]  new_lru;
 
-    assign set_write = (b1_lookup && serve_array) || (b1_prefetch && prefetch_pin_way) || fill_write;
+    // A prefetch hit of a finished tile still writes its set, with the values
+    // read, so that the late oldest_tile input reaches only the written pin
+    // and slot bits and not the write select of every set.
+    assign set_write = (b1_lookup && serve_array) || (b1_prefetch && !unwritten_match && tag_hit) || fill_write;
     assign touch_way = b1_fill ? victim : hit_way;
 
     // Each way is written under its own compare, not through a part-select
@@ -370,7 +371,7 @@ module tcu_bank (
         new_slot = set_slot;
         new_lru = set_lru;
         for (way = 0; way < 4; way = way + 1) begin
-            if (b1_prefetch && hit_way == way[1:0]) begin
+            if (b1_prefetch && !prefetch_tile_done && hit_way == way[1:0]) begin
                 new_pinned[way] = 1'b1;
                 new_slot[2*way +: 2] = b1_tile[1:0];
             end
