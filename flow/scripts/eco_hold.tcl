@@ -66,7 +66,34 @@ global_route -start_incremental
 # back over the limit, up to 336.3 ps at a clock-gate enable (run 025), so
 # the slew and capacitance margins are 20%.
 set setup_margin 20
+
+# Nets on paths within the setup margin are held from the electrical
+# repair, which times its buffers with no wire and does not weigh setup.
+# On the bank it put a BUFx2 on a texel-select path that met by 7.3 ps,
+# and the path missed by 18.7 ps after the route (run 043). A slew miss
+# left on such a net is repaired on the extracted wires (eco_slew.tcl).
+set critical_nets [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max $setup_margin \
+        -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        catch {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                set net [get_nets -of_objects $pin]
+                dict set critical_nets [get_full_name $net] $net
+            }
+        }
+    }
+}
+set critical_nets [dict values $critical_nets]
+if {[llength $critical_nets] > 0} {
+    set_dont_touch $critical_nets
+}
+puts "eco: [llength $critical_nets] nets within the setup margin held from the electrical repair"
 repair_design -slew_margin 20 -cap_margin 20
+if {[llength $critical_nets] > 0} {
+    unset_dont_touch $critical_nets
+}
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
     -skip_pin_swap -skip_gate_cloning
 
