@@ -3,18 +3,18 @@ tcu_bank,bench_hit_latency_cycles,10
 tcu_bank,bench_lookups_per_cycle,4
 tcu_bank,bench_workload_end_ns,8003
 tcu_bank,bench_workload_start_ns,6671.1
-tcu_bank,cell_area_um2,3454.28
+tcu_bank,cell_area_um2,3407.39
 tcu_bank,core_area_um2,16956.7
 tcu_bank,die_area_um2,17552
 tcu_bank,excepted_endpoints,0
 tcu_bank,exceptions,1
-tcu_bank,hold_slack_ns,0.005767
+tcu_bank,hold_slack_ns,0.004975
 tcu_bank,period_ns,0.938
-tcu_bank,power_mw,54.088
-tcu_bank,setup_slack_ns,-0.010241
-tcu_bank,synth_cells,22458
+tcu_bank,power_mw,54.0249
+tcu_bank,setup_slack_ns,0.019341
+tcu_bank,synth_cells,22163
 tcu_bank,timed_endpoints,20406
-tcu_bank,wire_length_um,177972
+tcu_bank,wire_length_um,172177
 tcu_prefetch,bench_hit_latency_cycles,10
 tcu_prefetch,bench_lookups_per_cycle,4
 tcu_prefetch,bench_workload_end_ns,8003
