@@ -78,6 +78,7 @@ Run   Level        Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow   DR
 041   tcu_bank     routed ECO trial  -40.7     -5,148    +3.2 FF   \-         \-    \-
 042   tcu_top      routed ECO, GDS   -7.3      -9        +0.9 FF   0          1     21,352 cells
 042   every level  flat timing       -65.5     -2,555    -1.1 FF   \-         \-    \-
+043   tcu_bank     signed off        +19.3     0         +5.0 FF   0          0     55.71% util.
 ===== ============ ================= ========= ========= ========= ========== ===== ============
 
 From run 008 on, hold is propagated-clock hold at the corner named, and the
@@ -148,7 +149,8 @@ Run 041 gives a trial of skew buffers in the bank's routed ECO, from the
 flow's extraction; it was not kept. Run 042 gives sign-off's figures of
 the top after its routed ECO with the input hold change, on run 039's
 detailed route and run 038's partitions, and the flat timing of every
-level's final netlist and SPEF.
+level's final netlist and SPEF. Run 043 gives sign-off's figures of the
+bank rebuilt on the set-state write without the tile check in its select.
 Run 026 gives sign-off's figures of the top on the final partition views
 after its routed ECO (its DRC count covers 206 of 1026 windows and the
 three rules that stock blocks do not break), and the flat timing of every

@@ -9,31 +9,32 @@ ASAP7 at 1,066 MHz (`gpu_clk`, 0.938 ns) as one hard instance: four bank
 partitions (`tcu_bank`), one prefetch partition (`tcu_prefetch`) and the top
 (`tcu_top`), with 35 SRAM macros.
 
-![Routed bank partition after its ECO (run 038): logic end and tag macros to the west, the four data macros in two pairs around their channels, the 10 um texel band below them](runs/tcu_bank_routed.png)
+![Routed bank partition after its ECO (run 043): logic end and tag macros to the west, the four data macros in two pairs around their channels, the 10 um texel band below them](runs/tcu_bank_routed.png)
 
 The design is **not signed off**. After RTL freeze, tests through the
 top-level ports showed three faults of the prefetch and retry logic, and the
-RTL was changed for them (section *RTL freeze*). Run 038 rebuilt both
-partitions from synthesis with the changed RTL and with `scan_en` timed in
-shift mode: the prefetch partition is signed off (`SIGNOFF PASS`, setup
-+54.9 ps at SS, hold +6.0 ps at FF), and the bank passes every sign-off
-check but setup (-10.2 ps at SS on 22 pin-state registers). The top has not been
-built to GDS on run 038's partitions yet (run 039 has reached its
-detailed route). Its last layout, run 036, was built on
-the RTL before the change and on run 034's partition views. Its sign-off
-run read `SIGNOFF FAIL` (setup -18.4 ps at SS on 2 fill-data inputs, hold
-met, 118 slew pins, 1 capacitance pin, 3 route violations with 1 short),
-and the top, flat timing, clock and cross-boundary figures below are those
-of that layout, so they describe the earlier RTL.
+RTL was changed for them (section *RTL freeze*). Both partitions are
+signed off on the changed RTL: the prefetch partition in run 038
+(`SIGNOFF PASS`, setup +54.9 ps at SS, hold +6.0 ps at FF) and the bank in
+run 043 (`SIGNOFF PASS`, setup +19.3 ps at SS, hold +5.0 ps at FF), after
+one more bank change that takes the late `oldest_tile` input out of the
+set-state write select, proven equal at every register and port. The top
+was last built in run 042, on run 038's partitions, that is with the bank
+before that change. Its sign-off read `SIGNOFF OPEN` with 25 checks
+passing (setup -7.3 ps at SS on 2 endpoints, hold met, 154 slew pins, 1
+capacitance pin, 1 route violation), and the top, flat timing, clock and
+cross-boundary figures below are those of that layout. The top has not
+been built on run 043's bank.
 
-The partitions' figures come from run 038 (RTL, constraints and flow
-scripts of commit `b7a42ec`, which the head of main equals), the top's and the flat figures from run 036 (RTL and
-flow scripts of commit `c576518`), and
-earlier figures from the runs named beside them. Each run's record names
-the commits it was made with. Figures that rest on placement or
-global-route parasitics, on interim partition views or on the SRAMs'
-typical-only models with a 10% derate are estimates. Open items are listed
-below and in `signoff/pending`.
+The bank's figures come from run 043 (RTL, constraints and flow scripts
+of commit `2d72aef`), the prefetch partition's from run 038 (commit
+`b7a42ec`; the flow of the head rebuilds its routed database unchanged),
+the top's and the flat figures from run 042 (flow of commit `15eb73e`
+with the RTL before commit `64356c2`), and earlier figures from the runs
+named beside them. Each run's record names the commits it was made with.
+Figures that rest on placement or global-route parasitics, on interim
+partition views or on the SRAMs' typical-only models with a 10% derate
+are estimates. Open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -46,21 +47,21 @@ Each figure names the run that made it (records in `runs/`).
 | Mutants caught | at least 85% | bank 30 of 30 drawn and 20 of 20 control, prefetch 29 of 30 and 19 of 20 (survivors 18 and 90, one more set aside by rule), top 30 of 30 and 20 of 20, on the mended RTL | `signoff --only mutants` | met; prefetch 18 and 90 argued equivalent (specification section 11.1) |
 | Line coverage | at least 90% | bank 100%, prefetch 99.3%, top 99.8%; branches 100% at every level | `signoff --only coverage` | met |
 | Setup and hold, prefetch partition (routed ECO) | 0 ps | setup +54.9 ps at SS, hold +6.0 ps at FF, in both modes; `SIGNOFF PASS` | run 038 | met |
-| Setup and hold, bank partition | 0 ps | setup -10.2 ps at SS (22 endpoints, pin-state registers from the `oldest_tile` inputs), hold met; `SIGNOFF FAIL` on setup alone (+19.1 ps and `SIGNOFF PASS` in run 034, on the RTL before the change) | run 038 | open |
-| Setup and hold, top (routed ECO, final views) | 0 ps | setup -18.4 ps at SS (2 endpoints, fill-data inputs); hold met at every corner (+0.9 ps); 3 route violations (1 short); `SIGNOFF FAIL` | run 036 | open |
-| Setup and hold, flat with extracted parasitics | 0 ps | setup -66.4 ps at SS and +79.6 ps at FF, hold +13.6 ps at SS and -1.2 ps at FF | run 036 (`make timing-flat`) | open |
-| Cross-boundary hold, SS and FF | 0 ps | bank to top -1.2 ps at FF (3 endpoints of bank 0's texel return), top to bank +15.3 ps at FF, every other boundary at least +15.6 ps | run 036 (`make timing-hold`) | open |
-| Insertion delay | at most 595 ps | 552.3 ps at SS, 401.8 ps at FF | run 036 (`make timing-clock`) | met |
-| Skew across all flops | at most 100 ps | 107.3 ps at SS, 95.9 ps at FF | run 036 (`make timing-clock`) | open |
-| Tap arrival spread, SS and FF | at most 20 ps | 1.6 ps and 1.9 ps | run 036 (`make timing-clock`) | met |
-| Hold buffers | under 10% of cell area | prefetch 2.87%, bank 1.46% (run 038), top 5.80% (run 036) | runs 036, 038 | met |
-| Partition utilization | 56% | bank 55.99% against 56 +- 0.14, prefetch 57.95% against 56 +- 0.18 | run 038 | bank met, prefetch open |
-| Plain channels | at most 12 um | 4.344 um | run 036 (`make handoff-area`) | met |
-| SLVT share | at most 35% of cells | prefetch 10.59%, bank 23.68% (run 038), top 28.72%, die 22.47% (run 036) | runs 036, 038 | met |
-| Static IR drop | 1% in a partition, 2% in the top | both partitions pass in run 038; the top passes in run 036 with the bands one row off the banks' grid halo (VSS 8.30% in run 033) | runs 036, 038 | met |
-| Scan shift through every chain | every chain | all 22 chains of the top shifted from the die's pins with no wrong bit, every length as recorded, longest 943 flops, on run 036's routed database; both partitions pass in run 038 (longest chains 931 and 952 flops) | runs 036, 038 (`make handoff-scan`) | met |
+| Setup and hold, bank partition (routed ECO) | 0 ps | setup +19.3 ps at SS, hold +5.0 ps at FF, in both modes; `SIGNOFF PASS` (run 038: -10.2 ps on the RTL before the set-state write change) | run 043 | met |
+| Setup and hold, top (routed ECO, final views) | 0 ps | setup -7.3 ps at SS (2 endpoints, `l2_req_ready` into the miss unit's clock-gate enable); hold met at every corner (+0.9 ps at FF); 1 route violation; `SIGNOFF OPEN` | run 042 (run 038's partitions) | open |
+| Setup and hold, flat with extracted parasitics | 0 ps | setup -65.5 ps at SS and +101.0 ps at FF, hold +12.6 ps at SS and -1.1 ps at FF | run 042 (`make timing-flat`) | open |
+| Cross-boundary hold, SS and FF | 0 ps | bank to top -1.1 ps at FF (bank 1's texel return), top to bank +18.2 ps at FF, every other boundary at least +15.8 ps | run 042 (`make timing-hold`) | open |
+| Insertion delay | at most 595 ps | 547.9 ps at SS, 398.1 ps at FF | run 042 (`make timing-clock`) | met |
+| Skew across all flops | at most 100 ps | 117.7 ps at SS, 96.6 ps at FF | run 042 (`make timing-clock`) | open |
+| Tap arrival spread, SS and FF | at most 20 ps | 4.0 ps and 4.5 ps | run 042 (`make timing-clock`) | met |
+| Hold buffers | under 10% of cell area | prefetch 2.87% (run 038), bank 1.63% (run 043), top 4.68% (run 042) | runs 038, 042, 043 | met |
+| Partition utilization | 56% | bank 55.71% against 56 +- 0.14 (run 043), prefetch 57.95% against 56 +- 0.18 (run 038) | runs 038, 043 | open |
+| Plain channels | at most 12 um | 4.344 um | run 042 (`make handoff-area`) | met |
+| SLVT share | at most 35% of cells | prefetch 10.59% (run 038), bank 20.04% (run 043), top 29.33%, die 23.77% with run 038's bank (run 042) | runs 038, 042, 043 | met |
+| Static IR drop | 1% in a partition, 2% in the top | bank 0.47% (run 043), prefetch 0.30% (run 038), top 1.41% (run 042) | runs 038, 042, 043 | met |
+| Scan shift through every chain | every chain | all 22 chains of the top shifted from the die's pins with no wrong bit, every length as recorded, longest 954 flops, on run 042's routed database with run 038's partitions; the bank of run 043 passes alone (longest chain 931 flops), the prefetch partition in run 038 (952 flops) | runs 038, 042, 043 (`make handoff-scan`) | met |
 | Four-state reset | no unknown control output | none | run 014, CI | met (RTL) |
-| Cells | about 111,000 | 108,895 synthesized (4 x 22,458 and 7,238 in run 038, the top's 11,825 in run 036) | synthesis | see below |
+| Cells | about 111,000 | 108,650 synthesized (4 x 22,163 in run 043, 7,238 in run 038, the top's 12,760 in run 042) | synthesis | see below |
 | SRAM macros | 35 | 35 | RTL | met |
 
 The prefetch partition needs well under half of its planned 20,000 cells,
@@ -72,49 +73,39 @@ planned 2 lines.
 Closed: the specification and interface, the design review table, the
 Murphi models of the bank protocol with the retry rule, the RTL of every
 level, the testbench (twelve runs, each also at one and three fill lines
-with assertions on, on RTL and on the synthesized netlists),
-mutants and coverage at every level, the constraints of both modes, both
-partitions rebuilt on the mended RTL (run 038) with the prefetch partition
-signed off, and the project's own scan, reset, area, flat timing, clock,
-cross-boundary hold and `scan_en` settling checks (`make handoff`, `make
-timing`).
+with assertions on, on RTL and on the synthesized netlists), mutants and
+coverage at every level, the constraints of both modes, both partitions
+signed off on the changed RTL (runs 038 and 043), and the project's own
+scan, reset, area, flat timing, clock, cross-boundary hold and `scan_en`
+settling checks (`make handoff`, `make timing`).
 
 Open, each listed in `signoff/pending` where it has a row:
 
-- Bank (run 038): setup -10.2 ps at SS on 22 endpoints (TNS -63.4 ps).
-  Each path runs from an `oldest_tile` input (375 ps budget) through 16
-  gates of the pin update (484 ps, nearly all super-low threshold) into a
-  `pinned_q` register, which is clocked 35 ps before the register that
-  the input delay counts from. The routed ECO's setup repair reached
-  +1.9 ps on its estimate, and the route of the nets it changed took the
-  flow's figure to -8.9 ps. A trial of threshold swaps on the failing
-  paths, outside the flow, reached -5.4 ps after 3 swaps, since the rest
-  were super-low threshold already. Run 034 met these paths (+19.1 ps) on
-  the RTL before the change.
-- Top: not built to GDS on run 038's partitions. Run 039 reached the end
-  of its detailed route (global route setup -5.6 ps at SS, hold +4.8 ps
-  at FF, no overflow; detailed route setup -29.9 ps and hold -31.2 ps at
-  FF before the routed ECO, 1 M2 spacing violation at the prefetch
-  partition's west edge). Its sign-off, flat timing, the
-  clock checks across all flops, the cross-boundary hold checks and the
-  flat `scan_en` settling time therefore still stand on run 036, which
-  was built on the RTL before the change, and the top's pending rows give
-  run 036's figures.
-- Top (run 036): `SIGNOFF FAIL`. Setup -18.4 ps at SS (2 endpoints):
-  fill-data inputs, whose registers are clocked some 75 ps before the
-  register that the input delay counts from, so two hold cells stand
-  behind the port buffer. Hold meets at every corner. 118 pins over the
-  slew limit at SS (577 in run 033): 35 crossings' receive buffers and
-  repeaters (worst 707.3 ps), 36 flop D pins, mostly fill data, 7 inputs
-  of the H-tree's node buffers; no scan-enable pin. 1 pin over its
-  capacitance limit. 3 route violations with 1 short (routing and LVS) at
-  the prefetch partition's west edge, beside the south band's west end.
-  IR drop passes. The copies read `credit_return` and `fill_write_req`
-  across the strip, which the bank's 375 ps output budget does not cover.
-  Run 036's sign-off ran with `scan_en` under a case in both modes and
-  with the top's static crossing entry on whole buses; both are changed
-  now (design-review rows R3-7 and R3-8) and have not been judged at the
-  top.
+- Top on run 043's bank: not built. The top's layout, sign-off, flat
+  timing, clock, cross-boundary, scan and `scan_en` settling figures stand
+  on run 042, which read the bank of run 038 (RTL before commit
+  `64356c2`). `make route-tcu_top` at the head rebuilds the top from
+  synthesis on run 043's views.
+- Top (run 042, on run 038's partitions): `SIGNOFF OPEN`, 25 checks
+  passing and every miss on the pending list. Setup -7.3 ps at SS on 2 endpoints: `l2_req_ready` into the
+  enable of the miss unit's clock gate, not traced further. Hold meets at
+  every corner (+0.9 ps at FF). 154 pins over the slew limit at SS (118
+  in run 036): crossings' receive buffers and repeaters and the fill
+  distributor's data registers. 1 pin over its capacitance limit. 1 M2
+  spacing violation between `bank_rsp_texels[365]` and the prefetch
+  partition at its west edge (x = 120.3 um), which runs 036, 039 and 040
+  also left there; run 036's short is gone. IR drop, DRC, LVS,
+  crossings (with the static entry on `miss_fill_line[1]` and
+  `replay_entry[3]` alone) and clocks pass. The check of levels reads the
+  bank's run 038 as open. The copies read `credit_return` and
+  `fill_write_req` across the strip, which the bank's 375 ps output
+  budget does not cover.
+- Top, run 040: the same layout before the ECO change of commit
+  `15eb73e` missed setup by 68.5 ps on `gpu_rst_n`, behind two HB4xp67
+  hold cells that the ECO's hold repair had put there, and failed
+  `port_buffers` on `scan_en`. Run 042 repeated the ECO with the
+  functional inputs' hold left to the measured endpoint delay cells and
+  one buffer behind the `scan_en` port.
 - Top, runs 035 to 037 (flow of commit `ca1eb33` and later, on run 034's
   views): bands one row off the banks' halo, hold cells moved out of the
   bands to their loads, input wires held on the database nets, `scan_en`
@@ -132,16 +123,19 @@ Open, each listed in `signoff/pending` where it has a row:
   and 029). The fourth, a repeater half way in bands of rows beside the
   prefetch partition (runs 032 and 033), took the crossings' slew pins to
   56 (worst 608.5 ps against 1.172 ns), and brought the band faults above.
-- Flat timing (run 036): setup -66.4 ps at SS (bank 3's park-queue
-  registers, from a top register over a crossing); hold -1.2 ps at FF on
-  bank 0's texel return into the top's return station 0, which the
-  cross-boundary check shows too.
-- Clock (run 036): skew 107.3 ps at SS against 100 ps (95.9 ps at FF).
-- Utilization (run 038): prefetch 57.95% against 56 +- 0.18 (the bank
-  meets it with 55.99%). The outline was fixed at RTL freeze from
+- Flat timing (run 042 with run 038's partitions): setup -65.5 ps at SS
+  (the banks' park-queue state registers, as in run 036); hold -1.1 ps
+  at FF on bank 1's texel return into the top's return station 1, which
+  the cross-boundary check and the shift-mode check show too.
+- Clock (run 042): skew 117.7 ps at SS against 100 ps (96.6 ps at FF),
+  from the prefetch partition's earliest register to bank 0's latest
+  fill-buffer register.
+- Utilization: prefetch 57.95% against 56 +- 0.18 (run 038), bank 55.71%
+  against 56 +- 0.14 (run 043). The outline was fixed at RTL freeze from
   the synthesized areas of that RTL. The prefetch partition's tile
   tracking added about 120 flops and their counters (7,238 synthesized
-  cells against 6,110).
+  cells against 6,110), and the bank's set-state write change took logic
+  out (22,163 cells against 22,458). No logic is added to reach a size.
 - The prefetch partition keeps mutant survivors 18 (the expander's
   candidate for y bit 13, the top Morton code bit) and 90 (write-buffer
   entry 2 of prefetch queue 0). Neither changes an output under legal
@@ -172,10 +166,14 @@ in the prefetch partition (commit `7c90670`), and a bank keeps a FREE fill
 line for its oldest retry and wakes its retries by age, while the top's
 bank arbiter moves its round-robin pointer on new demands only (commits
 `94336c4` and `7c4e431`). Run 038 rebuilt both partitions with them, and
-run 039 the top, which has reached its detailed route (global route
-setup -5.6 ps at SS, hold +4.8 ps at FF, no overflow, where run 036 ended
-that stage at -55.7 ps; detailed route setup -29.9 ps, 1 spacing
-violation at the prefetch partition's west edge, before its routed ECO).
+runs 039 to 042 the top on them. Sign-off's setup miss in run 038's bank
+changed the bank's RTL once more (commit `64356c2`): a prefetch hit of a
+finished tile writes its set back with the values it read, so that the
+late `oldest_tile` input reaches only the written pin and slot bits, not
+the write select of all 64 sets. `scripts/equiv_bank.sh` proves every
+register, output and SRAM input of the bank equal to the RTL before it
+(Yosys, 16,710 equivalence cells), and fails when the tile check is taken
+out of the prefetch pin update. Run 043 rebuilt the bank with it.
 
 The outline that gives 56% utilization comes from the routed areas of run
 018: 3,524 um2 of bank cells and 1,254 um2 of prefetch cells, 1.335 and
@@ -209,7 +207,8 @@ Icarus Verilog, Python 3 and, for `make model` only, Murphi through the
 |---|---|
 | `bash .ci/run` | the test command: everything that CI runs |
 | `make bench` | `signoff` design and bench checks at every level |
-| `make bench-sizes` | every bench run with assertions, and at one and three fill lines |
+| `make bench-sizes` | every bench run with assertions, at one, two and three fill lines |
+| `scripts/equiv_bank.sh COMMIT` | the bank's RTL proven equal to that of an earlier commit (Yosys, outside CI, about 5 minutes) |
 | `make check-model` | regenerates the reference model's expected files and compares |
 | `make model` | the Murphi models (outside CI) |
 | `make place-tcu_bank`, `place-tcu_prefetch`, `place-tcu_top` | synthesis through placement of a level |
