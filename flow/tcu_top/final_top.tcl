@@ -26,6 +26,26 @@ if {![grt::have_routes]} {
 set_thread_count $::env(NUM_CORES)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock M6-$::env(MAX_ROUTING_LAYER)
+
+# M2 over the partitions
+# A partition's abstract obstructs M2 only over its core, 1.08 um inside its
+# outline, and no partition pin is on M2. A top wire in that ring ended
+# within spacing of the prefetch partition's obstruction, and the router
+# kept the violation through 40 passes (runs 036 to 042), so top M2 stays
+# off every partition's whole outline.
+set block [ord::get_db_block]
+set m2 [[[ord::get_db] getTech] findLayer M2]
+set m2_blockages 0
+foreach inst [$block getInsts] {
+    if {![$inst isBlock] || [string match fakeram* [[$inst getMaster] getName]]} { continue }
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr m2_blockages
+}
+if {$m2_blockages == 0} {
+    error "no M2 blockage laid over a partition"
+}
+puts "M2 blockages over the partitions: $m2_blockages"
 # Run 028's route reached one violation at its 16th pass and kept it to
 # the 53rd, where a stubborn-tile pass ran over half an hour (the passes
 # before it took 46 minutes in all), and the route was stopped. The route
