@@ -154,6 +154,7 @@ if {[llength [get_pins -of_objects $enable_net]] > 1} {
 set small_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
 set large_cell [lindex [get_lib_cells */HB2xp67_ASAP7_75t_R] 0]
 set port_hold_margin 20
+set partition_hold_margin 10
 set small_cost 25
 set large_cost 55
 set setup_floor 5
@@ -165,13 +166,20 @@ foreach round {1 2 3 4 5 6 7 8} {
     #
     # Paths from an input port keep a larger margin: the ports into the
     # parameter-list registers met 5 ps before the ECO's route and missed
-    # hold by 13.7 ps at FF in sign-off after it (run 027).
+    # hold by 13.7 ps at FF in sign-off after it (run 027). Paths launched
+    # in a partition keep one too: bank 1's texel return met the 5 ps margin
+    # here and read +0.9 ps in sign-off and -1.1 ps in flat timing (run 042).
     set endpoints {}
     foreach path [find_timing_paths -path_delay min -slack_max $port_hold_margin \
             -group_path_count 1000 -endpoint_path_count 1] {
-        set start [string map {[ \\[ ] \\]} [get_full_name [get_property $path startpoint]]]
-        set from_port [expr {[llength [get_ports -quiet $start]] > 0}]
-        set margin [expr {$from_port ? $port_hold_margin : $hold_margin}]
+        set start [get_property $path startpoint]
+        if {[$start is_top_level_port]} {
+            set margin $port_hold_margin
+        } elseif {[get_property [get_cells -of_objects $start] ref_name] in {tcu_bank tcu_prefetch}} {
+            set margin $partition_hold_margin
+        } else {
+            set margin $hold_margin
+        }
         if {[get_property $path slack] < $margin} {
             lappend endpoints [list [get_property $path endpoint] $margin]
         }
