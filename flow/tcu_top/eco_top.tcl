@@ -153,8 +153,8 @@ if {[llength [get_pins -of_objects $enable_net]] > 1} {
 # again would leave the timer without parasitics on the joined net.
 set small_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
 set large_cell [lindex [get_lib_cells */HB2xp67_ASAP7_75t_R] 0]
-set port_hold_margin 20
-set partition_hold_margin 10
+set port_hold_margin 10
+set partition_hold_margin $port_hold_margin
 set small_cost 25
 set large_cost 55
 set setup_floor 5
@@ -166,9 +166,11 @@ foreach round {1 2 3 4 5 6 7 8} {
     #
     # Paths from an input port keep a larger margin: the ports into the
     # parameter-list registers met 5 ps before the ECO's route and missed
-    # hold by 13.7 ps at FF in sign-off after it (run 027). Paths launched
-    # in a partition keep one too: bank 1's texel return met the 5 ps margin
-    # here and read +0.9 ps in sign-off and -1.1 ps in flat timing (run 042).
+    # hold by 13.7 ps at FF in sign-off after it (run 027). At 20 ps the
+    # ports took 657 delay cells, and the ECO's route stood at 536
+    # violations after 10 passes (run 044). Paths launched in a partition
+    # keep the same margin: bank 1's texel return met 5 ps here and read
+    # +0.9 ps in sign-off and -1.1 ps in flat timing (run 042).
     set endpoints {}
     foreach path [find_timing_paths -path_delay min -slack_max $port_hold_margin \
             -group_path_count 1000 -endpoint_path_count 1] {
