@@ -79,6 +79,8 @@ Run   Level        Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow   DR
 042   tcu_top      routed ECO, GDS   -7.3      -9        +0.9 FF   0          1     21,352 cells
 042   every level  flat timing       -65.5     -2,555    -1.1 FF   \-         \-    \-
 043   tcu_bank     signed off        +19.3     0         +5.0 FF   0          0     55.71% util.
+044   tcu_top      detailed route    -74.0     -393      -25.1 FF  0          1     21,030 cells
+044   tcu_top      ECO route stopped -6.1      \-        \-        \-         536   \-
 ===== ============ ================= ========= ========= ========= ========== ===== ============
 
 From run 008 on, hold is propagated-clock hold at the corner named, and the
@@ -151,6 +153,9 @@ the top after its routed ECO with the input hold change, on run 039's
 detailed route and run 038's partitions, and the flat timing of every
 level's final netlist and SPEF. Run 043 gives sign-off's figures of the
 bank rebuilt on the set-state write without the tile check in its select.
+Run 044 gives the top rebuilt from synthesis on run 043's bank up to its
+routed ECO, whose route was stopped; its ECO figure is the flow's setup
+after sizing, and its DRC figure the route violations at the last pass.
 Run 026 gives sign-off's figures of the top on the final partition views
 after its routed ECO (its DRC count covers 206 of 1026 windows and the
 three rules that stock blocks do not break), and the flat timing of every

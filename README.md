@@ -18,17 +18,20 @@ signed off on the changed RTL: the prefetch partition in run 038
 (`SIGNOFF PASS`, setup +54.9 ps at SS, hold +6.0 ps at FF) and the bank in
 run 043 (`SIGNOFF PASS`, setup +19.3 ps at SS, hold +5.0 ps at FF), after
 one more bank change that takes the late `oldest_tile` input out of the
-set-state write select, proven equal at every register and port. The top
-was last built in run 042, on run 038's partitions, that is with the bank
-before that change. Its sign-off read `SIGNOFF OPEN` with 25 checks
+set-state write select, proven equal at every register and port. The
+top's last complete build is run 042, on run 038's partitions, that is
+with the bank before that change. Its sign-off read `SIGNOFF OPEN` with 25 checks
 passing (setup -7.3 ps at SS on 2 endpoints, hold met, 154 slew pins, 1
 capacitance pin, 1 route violation), and the top, flat timing, clock and
-cross-boundary figures below are those of that layout. The top has not
-been built on run 043's bank.
+cross-boundary figures below are those of that layout. Run 044 rebuilt
+the top on the final partitions up to its routed ECO, whose route was
+stopped unfinished (section *What is closed and what is open*), so the
+top has no sign-off run on run 043's bank.
 
 The bank's figures come from run 043 (RTL, constraints and flow scripts
 of commit `2d72aef`), the prefetch partition's from run 038 (commit
-`b7a42ec`; the flow of the head rebuilds its routed database unchanged),
+`b7a42ec`); both partitions, rebuilt from an empty build folder before
+run 044, gave the same routed databases and sign-off figures,
 the top's and the flat figures from run 042 (flow of commit `15eb73e`
 with the RTL before commit `64356c2`), and earlier figures from the runs
 named beside them. Each run's record names the commits it was made with.
@@ -81,11 +84,17 @@ settling checks (`make handoff`, `make timing`).
 
 Open, each listed in `signoff/pending` where it has a row:
 
-- Top on run 043's bank: not built. The top's layout, sign-off, flat
-  timing, clock, cross-boundary, scan and `scan_en` settling figures stand
-  on run 042, which read the bank of run 038 (RTL before commit
-  `64356c2`). `make route-tcu_top` at the head rebuilds the top from
-  synthesis on run 043's views.
+- Top on run 043's bank (run 044, flow of commit `bed8646`): built from
+  synthesis through detailed route with 0 overflow, setup -74.0 ps at SS
+  on bank 2's replay acknowledge (an unwidened strip crossing) and hold
+  -25.1 ps at FF behind the functional inputs before the ECO, and 1 M4
+  spacing violation at the prefetch partition's west edge. The ECO sized
+  setup to -6.1 ps, and its hold repair and endpoint loop added 958 cells;
+  the route of the 1,792 changed nets stood at 536 violations after 10
+  passes and was stopped. Its sign-off, flat timing, clock, scan and area
+  checks were not run. The head's detailed route stage (commit `2c13c06`)
+  blocks M1 to M3 over each partition and M4 over its east and west rings
+  for that violation, and has not been run.
 - Top (run 042, on run 038's partitions): `SIGNOFF OPEN`, 25 checks
   passing and every miss on the pending list. Setup -7.3 ps at SS on 2 endpoints: `l2_req_ready` into the
   enable of the miss unit's clock gate, not traced further. Hold meets at
