@@ -83,8 +83,44 @@ stopped. The ECO was repeated with a 10 ps margin for ports (commit
 since most of these endpoints start at -26 ps and need a cell at any
 margin, and its route started at 8,950 violations.
 
+Flat timing and the clock check ran on the detailed route before the ECO
+(``make timing-flat timing-clock`` with the top's netlist and SPEF of that
+stage and the partitions' final ones):
+
+============================== ================ ===================
+Check                          Run 042          Run 044, before ECO
+============================== ================ ===================
+Flat setup, SS                 -65.5 ps         -184.2 ps
+Flat hold, FF                  -1.1 ps          -13.0 ps
+Insertion delay, SS and FF     547.9, 398.1 ps  552.9, 399.7 ps
+Flop skew, SS and FF           117.7, 96.6 ps   119.4, 95.5 ps
+Tap spread, SS and FF          4.0, 4.5 ps      4.1, 4.0 ps
+============================== ================ ===================
+
+The flat setup misses are again bank 2's park-queue state registers, and
+the path shows why the top's sign-off does not see them. The bank's view
+gives each input a scalar setup time, taken at the sharp slew of the
+bank's own budget (a BUFx2 driver, 11.6 ps at the pin). At the top, the
+NAND2x1 at the crossing's far end drives the pin at 270 ps, and the
+bank's input hold cell then takes 172.9 ps where it took 103.6 ps alone::
+
+    1   10.9  270.2  355.6 1017.6 ^ _064_/Y (NAND2x1_ASAP7_75t_R)
+    1    0.7   39.3  172.9 1190.5 ^ u_bank2/hold3668/Y (HB4xp67_ASAP7_75t_R)
+    ...
+                            -184.2   slack (VIOLATED)
+
+The same input and hold cell led run 036's flat misses. The flat hold
+misses at FF are the parameter-list registers and return station 1,
+which the ECO repairs.
+
 4. Next
 =======
+
+- The partition budgets assume a sharp slew at every input, and nothing
+  at the top holds a partition's input pins to it. The top's constraints
+  need a maximum transition on those pins, so that the repairs buffer
+  them, and the partitions' slow views need that transition at their
+  inputs, so that their setup times cover it.
 
 - Commit ``2c13c06`` blocks M1 to M3 over each partition's outline and M4
   over its east and west rings, where no pin lies, for the violation on

@@ -135,10 +135,18 @@ Open, each listed in `signoff/pending` where it has a row:
 - Flat timing (run 042 with run 038's partitions): setup -65.5 ps at SS
   (the banks' park-queue state registers, as in run 036); hold -1.1 ps
   at FF on bank 1's texel return into the top's return station 1, which
-  the cross-boundary check and the shift-mode check show too.
+  the cross-boundary check and the shift-mode check show too. On run
+  044's detailed route before its ECO, flat setup read -184.2 ps at SS,
+  and the path gives the cause of the park-queue misses: the bank's view
+  gives its inputs scalar setup times at the sharp slew of the bank's
+  budget, while the top drives `u_bank2/replay_ack` at 270 ps, where the
+  bank's input hold cell takes 172.9 ps instead of 103.6 ps. The top's
+  constraints set no maximum transition on partition input pins, and the
+  views do not cover a slow one (run 044, section 3).
 - Clock (run 042): skew 117.7 ps at SS against 100 ps (96.6 ps at FF),
   from the prefetch partition's earliest register to bank 0's latest
-  fill-buffer register.
+  fill-buffer register. Run 044 before its ECO: 119.4 ps at SS, 95.5 ps
+  at FF; insertion 552.9 ps, tap spread 4.1 ps.
 - Utilization: prefetch 57.95% against 56 +- 0.18 (run 038), bank 55.71%
   against 56 +- 0.14 (run 043). The outline was fixed at RTL freeze from
   the synthesized areas of that RTL. The prefetch partition's tile
