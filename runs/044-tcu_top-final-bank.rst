@@ -81,7 +81,8 @@ margin. The route of the 1,792 changed nets in a new session went from
 stopped. The ECO was repeated with a 10 ps margin for ports (commit
 ``bed8646``) in a second build folder: its endpoint loop added 687 cells,
 since most of these endpoints start at -26 ps and need a cell at any
-margin, and its route started at 8,950 violations.
+margin. Its route of 1,816 nets went from 8,950 violations to 550 in 8
+passes and was stopped as well.
 
 Flat timing and the clock check ran on the detailed route before the ECO
 (``make timing-flat timing-clock`` with the top's netlist and SPEF of that

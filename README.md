@@ -91,7 +91,8 @@ Open, each listed in `signoff/pending` where it has a row:
   spacing violation at the prefetch partition's west edge. The ECO sized
   setup to -6.1 ps, and its hold repair and endpoint loop added 958 cells;
   the route of the 1,792 changed nets stood at 536 violations after 10
-  passes and was stopped. Its sign-off, flat timing, clock, scan and area
+  passes and was stopped, and a repeat with a 10 ps port margin at 550
+  after 8. Its sign-off, flat timing, clock, scan and area
   checks were not run. The head's detailed route stage (commit `2c13c06`)
   blocks M1 to M3 over each partition and M4 over its east and west rings
   for that violation, and has not been run.
