@@ -183,11 +183,70 @@ proc release_wide_nets {held} {
     }
 }
 
+# Input ports whose hold is short get a hold buffer as their port buffer,
+# in place of the buffer that buffer_ports put there: a change of master,
+# with no new cell or net. In run 044 the ports into the parameter-list
+# registers met hold by 4.9 ps here and missed it by 25.1 ps at FF (26.2 ps
+# at SS) after the detailed route, whose extracted clock wires put the
+# top's registers 65 ps later than this stage's estimate; the ECO then put
+# 420 delay cells at those registers, two per port, and its route did not
+# converge. On run 044's routed database, the port buffer of such a port
+# made HB1xp67 to HB4xp67 gave 9 to 38 ps of hold at a setup cost of 30 to
+# 150 ps at SS. The cells are tried smallest first; each is kept only while
+# the port's setup slack stays at the floor, and the first that brings its
+# hold to the target ends the search.
+set port_hold_target 35
+set port_setup_floor 30
+proc port_hold_cells {target setup_floor} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach name {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
+        lappend cells [lindex [get_lib_cells */$name] 0]
+    }
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    set swapped 0
+    set short 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} { continue }
+        set net [$bterm getNet]
+        if {$net eq "NULL"} { continue }
+        set iterms [$net getITerms]
+        if {[llength $iterms] != 1} { continue }
+        set db_inst [[lindex $iterms 0] getInst]
+        set master [[$db_inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match HB* $master]} { continue }
+        set port [get_ports [$bterm getName]]
+        set hold [get_property $port slack_min]
+        if {$hold eq "" || $hold >= $target} { continue }
+        set setup [get_property $port slack_max]
+        set inst [sta::find_instance [$db_inst getName]]
+        set original [lindex [get_lib_cells */$master] 0]
+        set best $original
+        set best_hold $hold
+        foreach cell $cells {
+            replace_cell $inst $cell
+            set cell_hold [get_property $port slack_min]
+            if {[get_property $port slack_max] < $setup_floor || $cell_hold <= $best_hold} { break }
+            set best $cell
+            set best_hold $cell_hold
+            if {$cell_hold >= $target} { break }
+        }
+        replace_cell $inst $best
+        if {$best ne $original} { incr swapped }
+        if {$best_hold < $target} { incr short }
+    }
+    puts "port hold cells: $swapped port buffers changed, $short ports left under $target ps of hold"
+}
+
 set setup_repair [list -setup -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap -skip_gate_cloning]
 set hold_margin 5
 set wide_held [hold_wide_nets]
 repair_electrical
 repair_timing {*}$setup_repair
+port_hold_cells $port_hold_target $port_setup_floor
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
 
@@ -237,6 +296,7 @@ foreach round {1 2} {
     set wide_held [hold_wide_nets]
     repair_electrical
     repair_timing {*}$setup_repair -setup_margin $setup_margin
+    port_hold_cells $port_hold_target $port_setup_floor
     unset_dont_use [get_lib_cells */HB*]
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
     set_dont_use [get_lib_cells */HB*]
