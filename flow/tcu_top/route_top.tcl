@@ -192,23 +192,27 @@ proc release_wide_nets {held} {
 # 420 delay cells at those registers, two per port, and its route did not
 # converge. On run 044's routed database, the port buffer of such a port
 # made HB1xp67 to HB4xp67 gave 9 to 38 ps of hold at a setup cost of 30 to
-# 150 ps at SS. The cells are tried smallest first; each is kept only while
-# the port's setup slack stays at the floor, and the first that brings its
-# hold to the target ends the search.
+# 150 ps at SS.
+#
+# A change of master drops the estimated parasitics of the cell's nets, and
+# a port timed without them read 74 ps less hold than with them (a trial on
+# run 044's database). So the cells go in waves: every port still short
+# takes the next larger cell, the parasitics are estimated once for the
+# wave, and a port whose setup slack falls under the floor, or whose hold
+# gains nothing, goes back to its last cell and leaves the search, as does
+# one that reaches the target.
 set port_hold_target 35
 set port_setup_floor 30
 proc port_hold_cells {target setup_floor} {
     set block [ord::get_db_block]
-    set cells {}
-    foreach name {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
-        lappend cells [lindex [get_lib_cells */$name] 0]
-    }
+    set names {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
     set clock_ports {}
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
     }
-    set swapped 0
-    set short 0
+    # port name -> {instance, kept master, level of the kept master, hold}
+    set active [dict create]
+    set original [dict create]
     foreach bterm [$block getBTerms] {
         if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} { continue }
         set net [$bterm getNet]
@@ -218,27 +222,48 @@ proc port_hold_cells {target setup_floor} {
         set db_inst [[lindex $iterms 0] getInst]
         set master [[$db_inst getMaster] getName]
         if {![string match BUF* $master] && ![string match HB* $master]} { continue }
-        set port [get_ports [$bterm getName]]
-        set hold [get_property $port slack_min]
+        set hold [get_property [get_ports [$bterm getName]] slack_min]
         if {$hold eq "" || $hold >= $target} { continue }
-        set setup [get_property $port slack_max]
-        set inst [sta::find_instance [$db_inst getName]]
-        set original [lindex [get_lib_cells */$master] 0]
-        set best $original
-        set best_hold $hold
-        foreach cell $cells {
-            replace_cell $inst $cell
-            set cell_hold [get_property $port slack_min]
-            if {[get_property $port slack_max] < $setup_floor || $cell_hold <= $best_hold} { break }
-            set best $cell
-            set best_hold $cell_hold
-            if {$cell_hold >= $target} { break }
-        }
-        replace_cell $inst $best
-        if {$best ne $original} { incr swapped }
-        if {$best_hold < $target} { incr short }
+        dict set active [$bterm getName] [list [$db_inst getName] $master [lsearch $names $master] $hold]
+        dict set original [$bterm getName] $master
     }
-    puts "port hold cells: $swapped port buffers changed, $short ports left under $target ps of hold"
+    set kept [dict create]
+    while {[dict size $active] > 0} {
+        set trial [dict create]
+        dict for {port entry} $active {
+            lassign $entry inst master level hold
+            if {$level + 1 >= [llength $names]} {
+                dict set kept $port $master
+                continue
+            }
+            replace_cell [sta::find_instance $inst] [lindex [get_lib_cells */[lindex $names [expr {$level + 1}]]] 0]
+            dict set trial $port $entry
+        }
+        set active [dict create]
+        if {[dict size $trial] == 0} { break }
+        estimate_parasitics -global_routing
+        dict for {port entry} $trial {
+            lassign $entry inst master level hold
+            set next [lindex $names [expr {$level + 1}]]
+            set cell_hold [get_property [get_ports $port] slack_min]
+            if {[get_property [get_ports $port] slack_max] < $setup_floor || $cell_hold <= $hold} {
+                replace_cell [sta::find_instance $inst] [lindex [get_lib_cells */$master] 0]
+                dict set kept $port $master
+            } elseif {$cell_hold >= $target} {
+                dict set kept $port $next
+            } else {
+                dict set active $port [list $inst $next [expr {$level + 1}] $cell_hold]
+            }
+        }
+    }
+    estimate_parasitics -global_routing
+    set changed 0
+    set short 0
+    dict for {port master} $kept {
+        if {$master ne [dict get $original $port]} { incr changed }
+        if {[get_property [get_ports $port] slack_min] < $target} { incr short }
+    }
+    puts "port hold cells: [dict size $original] ports under $target ps of hold, $changed port buffers changed, $short ports left under it"
 }
 
 set setup_repair [list -setup -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap -skip_gate_cloning]
