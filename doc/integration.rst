@@ -42,7 +42,9 @@ settling time below before the clock edge that is to see its new value. The
 settling time is counted back from the clock edge at the register that the
 input delay refers to, at SS. Each partition's figure comes from ``make
 timing-shift`` run on that partition's final netlist and parasitics alone,
-with its own shift SDC (run 038). The die's figure comes from the same
+with its own shift SDC: the bank's on the routed database of run 043
+(measured in run 045), the prefetch partition's on that of run 038. The
+die's figure comes from the same
 check on every level's final netlist and parasitics together, with the
 top's shift SDC (run 042, on run 038's partitions), and it is the one that
 binds the integrator.
@@ -52,8 +54,8 @@ The settling times are listed below.
 ==================== ============ ========== ==========================================
 Level                Budget (ps)  SS (ps)    Note
 ==================== ============ ========== ==========================================
-``tcu_bank``         615          2,334.9    from the partition's own ``scan_en`` pin
-``tcu_prefetch``     615          1,468.0    from the partition's own ``scan_en`` pin
+``tcu_bank``         615          2,055.6    from the partition's own ``scan_en`` pin (1,161.2 ps at FF)
+``tcu_prefetch``     615          1,468.0    from the partition's own ``scan_en`` pin (823.9 ps at FF)
 ``tcu_top``          515          2,826.6    from the die's ``scan_en`` pin (1,686.0 ps at FF)
 ==================== ============ ========== ==========================================
 
