@@ -201,6 +201,11 @@ proc release_wide_nets {held} {
 # wave, and a port whose setup slack falls under the floor, or whose hold
 # gains nothing, goes back to its last cell and leaves the search, as does
 # one that reaches the target.
+#
+# The cells change after each hold repair, just before the placement is
+# legalized and the design routed again from the start: a repair of the
+# resizer run between a change of master and a new route stopped on
+# EST-0104 ("inconsistent parasitics state").
 set port_hold_target 35
 set port_setup_floor 30
 proc port_hold_cells {target setup_floor} {
@@ -271,7 +276,6 @@ set hold_margin 5
 set wide_held [hold_wide_nets]
 repair_electrical
 repair_timing {*}$setup_repair
-port_hold_cells $port_hold_target $port_setup_floor
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
 
@@ -282,6 +286,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 25
 set_case_analysis 0 [get_ports scan_en]
+port_hold_cells $port_hold_target $port_setup_floor
 set_dont_use [get_lib_cells */HB*]
 release_wide_nets $wide_held
 delay_cells_out_of_bands
@@ -321,9 +326,9 @@ foreach round {1 2} {
     set wide_held [hold_wide_nets]
     repair_electrical
     repair_timing {*}$setup_repair -setup_margin $setup_margin
-    port_hold_cells $port_hold_target $port_setup_floor
     unset_dont_use [get_lib_cells */HB*]
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
+    port_hold_cells $port_hold_target $port_setup_floor
     set_dont_use [get_lib_cells */HB*]
     release_wide_nets $wide_held
     delay_cells_out_of_bands
