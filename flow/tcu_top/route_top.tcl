@@ -201,11 +201,6 @@ proc release_wide_nets {held} {
 # wave, and a port whose setup slack falls under the floor, or whose hold
 # gains nothing, goes back to its last cell and leaves the search, as does
 # one that reaches the target.
-#
-# The cells change after each hold repair, just before the placement is
-# legalized and the design routed again from the start: a repair of the
-# resizer run between a change of master and a new route stopped on
-# EST-0104 ("inconsistent parasitics state").
 set port_hold_target 35
 set port_setup_floor 30
 proc port_hold_cells {target setup_floor} {
@@ -286,7 +281,6 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 25
 set_case_analysis 0 [get_ports scan_en]
-port_hold_cells $port_hold_target $port_setup_floor
 set_dont_use [get_lib_cells */HB*]
 release_wide_nets $wide_held
 delay_cells_out_of_bands
@@ -328,7 +322,6 @@ foreach round {1 2} {
     repair_timing {*}$setup_repair -setup_margin $setup_margin
     unset_dont_use [get_lib_cells */HB*]
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 25
-    port_hold_cells $port_hold_target $port_setup_floor
     set_dont_use [get_lib_cells */HB*]
     release_wide_nets $wide_held
     delay_cells_out_of_bands
@@ -339,6 +332,14 @@ foreach round {1 2} {
         -congestion_report_file $::env(REPORTS_DIR)/5_4_congestion_repair_$round.rpt -verbose
     estimate_parasitics -global_routing
 }
+
+# The port buffers change after the last route and its repair, and the
+# changed cells are legalized. No repair of the resizer follows them: one
+# run after a change of master stopped on EST-0104 ("inconsistent
+# parasitics state"), after the next route too (run 045's first trials).
+port_hold_cells $port_hold_target $port_setup_floor
+detailed_placement -max_displacement {240 120}
+check_placement -verbose
 
 # ---------------------------------------------------------------------------
 # Trunk guides
