@@ -27,46 +27,25 @@ set_thread_count $::env(NUM_CORES)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock M6-$::env(MAX_ROUTING_LAYER)
 
-# Blockages over the partitions
-# A partition's abstract obstructs M1 to M4 only over its core, 1.08 um
-# inside its outline, and every partition pin is on M5, on the north and
-# south edges. Top wires in that ring ended within spacing of the prefetch
-# partition's obstruction at its west edge, on M2 in runs 036 to 042 and on
-# M4 once M2 was blocked (run 044), and the router kept each violation
-# through all its passes. M1 to M3 are blocked over every partition's whole
-# outline, and M4 over the east and west rings, where no pin is reached.
+# M2 over the partitions
+# A partition's abstract obstructs M2 only over its core, 1.08 um inside its
+# outline, and no partition pin is on M2. A top wire in that ring ended
+# within spacing of the prefetch partition's obstruction, and the router
+# kept the violation through 40 passes (runs 036 to 042), so top M2 stays
+# off every partition's whole outline.
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set m4 [$tech findLayer M4]
-set ring_blockages 0
+set m2 [[[ord::get_db] getTech] findLayer M2]
+set m2_blockages 0
 foreach inst [$block getInsts] {
     if {![$inst isBlock] || [string match fakeram* [[$inst getMaster] getName]]} { continue }
-    set master [$inst getMaster]
     set box [$inst getBBox]
-    foreach name {M1 M2 M3} {
-        odb::dbObstruction_create $block [$tech findLayer $name] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        incr ring_blockages
-    }
-    set core_left  [$master getWidth]
-    set core_right 0
-    foreach obstruction [$master getObstructions] {
-        if {[$obstruction getTechLayer] ne $m4} { continue }
-        set core_left  [expr {min($core_left, [$obstruction xMin])}]
-        set core_right [expr {max($core_right, [$obstruction xMax])}]
-    }
-    if {$core_right <= $core_left} {
-        error "[$inst getName]: its abstract has no M4 obstruction"
-    }
-    set ring [expr {max($core_left, [$master getWidth] - $core_right)}]
-    odb::dbObstruction_create $block $m4 [$box xMin] [$box yMin] [expr {[$box xMin] + $ring}] [$box yMax]
-    odb::dbObstruction_create $block $m4 [expr {[$box xMax] - $ring}] [$box yMin] [$box xMax] [$box yMax]
-    incr ring_blockages 2
+    odb::dbObstruction_create $block $m2 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr m2_blockages
 }
-if {$ring_blockages == 0} {
-    error "no blockage laid over a partition"
+if {$m2_blockages == 0} {
+    error "no M2 blockage laid over a partition"
 }
-puts "blockages over the partitions: $ring_blockages"
+puts "M2 blockages over the partitions: $m2_blockages"
 # Run 028's route reached one violation at its 16th pass and kept it to
 # the 53rd, where a stubborn-tile pass ran over half an hour (the passes
 # before it took 46 minutes in all), and the route was stopped. The route
