@@ -33,9 +33,59 @@ write_spef $spef_path
 read_spef $spef_path
 file delete $spef_path
 
+# Input slew. The view gives each input a scalar setup and hold time,
+# taken at the slew that the session sets at the input. Taken at a sharp
+# slew, the bank's replay acknowledge read 166.5 ps of setup; the top drove
+# it at 270 ps, where the bank's input hold cell took 172.9 ps instead of
+# 103.6 ps, and flat timing missed by 184.2 ps where the top's own timing
+# met (run 044). The slow and typical views are therefore written at the
+# input slew limit, and every view holds its inputs to that limit, so that
+# the top's repair buffers any input that it would drive slower. The fast
+# view keeps the sharp slew, at which an input's path is fastest, for hold.
+# With views at 100 ps, the top's global route put 1,448 more cells in,
+# mostly input buffers, and ended at -43.7 ps of setup at SS against
+# -102.1 ps, with no overflow (run 046, at 6 threads); the replay acknowledge's setup
+# time read 166.5 ps at a sharp slew and 222.2 ps at 150 ps.
+set input_slew_limit 100
+if {$corner ne "fast"} {
+    set_input_transition $input_slew_limit [all_inputs -no_clocks]
+}
+
 set name $::env(DESIGN_NAME)
-write_timing_model -library_name ${name}_$corner -cell_name $name \
-    $::env(RESULTS_DIR)/${name}_$corner.lib
+set lib_path $::env(RESULTS_DIR)/${name}_$corner.lib
+write_timing_model -library_name ${name}_$corner -cell_name $name $lib_path.model
+
+# Each input pin of the view, the clock aside, gets the limit as its
+# max_transition, after its direction.
+set clock_names {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_names [get_full_name $source] }
+}
+set in  [open $lib_path.model r]
+set out [open $lib_path w]
+set pin_name ""
+set limited 0
+while {[gets $in line] >= 0} {
+    puts $out $line
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> found]} {
+        set pin_name $found
+    } elseif {$pin_name ne "" && [regexp {^\s*direction\s*:\s*input\s*;} $line]} {
+        if {$pin_name ni $clock_names} {
+            puts $out "      max_transition : $input_slew_limit;"
+            incr limited
+        }
+        set pin_name ""
+    } elseif {[regexp {^\s*direction\s*:} $line]} {
+        set pin_name ""
+    }
+}
+close $in
+close $out
+file delete $lib_path.model
+if {$limited == 0} {
+    error "abstract: no input pin of $name got a slew limit"
+}
+puts "abstract: $limited input pins of $name held to $input_slew_limit ps"
 
 # The view's clock-tree paths (min and max over every sink) are scalars,
 # and the top, balanced to their midpoint, clocked its registers about 90 ps
