@@ -81,6 +81,9 @@ Run   Level        Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow   DR
 043   tcu_bank     signed off        +19.3     0         +5.0 FF   0          0     55.71% util.
 044   tcu_top      detailed route    -74.0     -393      -25.1 FF  0          1     21,030 cells
 044   tcu_top      ECO route stopped -6.1      \-        \-        \-         536   \-
+045   tcu_top      detailed route    -80.8     -326      -10.4 FF  0          12    21,030 cells
+045   tcu_top      ECO route stopped \-        \-        \-        \-         2,069 \-
+046   tcu_top      global route      -43.7     -223      +5.2 FF   0          \-    22,478 cells
 ===== ============ ================= ========= ========= ========= ========== ===== ============
 
 From run 008 on, hold is propagated-clock hold at the corner named, and the
@@ -156,6 +159,11 @@ bank rebuilt on the set-state write without the tile check in its select.
 Run 044 gives the top rebuilt from synthesis on run 043's bank up to its
 routed ECO, whose route was stopped; its ECO figure is the flow's setup
 after sizing, and its DRC figure the route violations at the last pass.
+Run 045 gives the top with hold buffers as the short-hold ports' port
+buffers, after its detailed route (the flow's extraction) and at the last
+pass of its ECO's route, which was stopped. Run 046 gives the top's
+global route with partition views held to a 100 ps input slew, a trial
+in a second build folder at 6 threads.
 Run 026 gives sign-off's figures of the top on the final partition views
 after its routed ECO (its DRC count covers 206 of 1026 windows and the
 three rules that stock blocks do not break), and the flat timing of every

@@ -23,10 +23,11 @@ top's last complete build is run 042, on run 038's partitions, that is
 with the bank before that change. Its sign-off read `SIGNOFF OPEN` with 25 checks
 passing (setup -7.3 ps at SS on 2 endpoints, hold met, 154 slew pins, 1
 capacitance pin, 1 route violation), and the top, flat timing, clock and
-cross-boundary figures below are those of that layout. Run 044 rebuilt
-the top on the final partitions up to its routed ECO, whose route was
-stopped unfinished (section *What is closed and what is open*), so the
-top has no sign-off run on run 043's bank.
+cross-boundary figures below are those of that layout. Runs 044 and 045
+rebuilt the top on the final partitions up to its routed ECO, and run 046
+tried partition views held to an input slew limit up to the detailed
+route (section *What is closed and what is open*); the top has no
+sign-off run on run 043's bank.
 
 The bank's figures come from run 043 (RTL, constraints and flow scripts
 of commit `2d72aef`), the prefetch partition's from run 038 (commit
@@ -84,18 +85,28 @@ settling checks (`make handoff`, `make timing`).
 
 Open, each listed in `signoff/pending` where it has a row:
 
-- Top on run 043's bank (run 044, flow of commit `bed8646`): built from
-  synthesis through detailed route with 0 overflow, setup -74.0 ps at SS
-  on bank 2's replay acknowledge (an unwidened strip crossing) and hold
-  -25.1 ps at FF behind the functional inputs before the ECO, and 1 M4
-  spacing violation at the prefetch partition's west edge. The ECO sized
-  setup to -6.1 ps, and its hold repair and endpoint loop added 958 cells;
-  the route of the 1,792 changed nets stood at 536 violations after 10
-  passes and was stopped, and a repeat with a 10 ps port margin at 550
-  after 8. Its sign-off, flat timing, clock, scan and area
-  checks were not run. The head's detailed route stage (commit `2c13c06`)
-  blocks M1 to M3 over each partition and M4 over its east and west rings
-  for that violation, and has not been run.
+- Top on run 043's bank, runs 044 to 046, none finished. Run 044 (flow
+  of commit `bed8646`): detailed route with 0 overflow, setup -74.0 ps at
+  SS and hold -25.1 ps at FF behind the functional inputs, 1 M4 spacing
+  violation at the prefetch partition's west edge; its ECO added 958
+  cells, and the route of the 1,792 changed nets stood at 536 violations
+  after 10 passes and was stopped. Run 045 (flow of commit `5ec4fbe`)
+  gives short-hold input ports a hold buffer as their port buffer at the
+  end of the global route stage (222 ports): hold after the detailed
+  route -10.4 ps at FF (return station 1) instead of -25.1 ps, setup
+  -80.8 ps at SS, and the ECO added 221 endpoint delay cells instead of
+  657 (641 new or resized cells, 1,209 nets rerouted). Its detailed
+  route, with M1 to M3 blocked over the partitions and M4 over their
+  east and west rings (commit `2c13c06`), ended at 12 violations at the
+  prefetch partition's west edge, so the head's detailed route stage is
+  back to run 044's M2 blockage (commit `84b0a03`, not run again). Its
+  ECO route was stopped unfinished. Run 046, a trial in a second build
+  folder, wrote the partition views at a 100 ps input slew and held
+  their inputs to it: the global route ended at -43.7 ps of setup at SS
+  against -102.1 ps, with 1,448 more cells and no overflow. The head
+  (commit `86450fd`) builds the top with these views; it has not been run
+  as a whole. No sign-off, flat timing, clock, scan or area check ran on
+  runs 044 to 046.
 - Top (run 042, on run 038's partitions): `SIGNOFF OPEN`, 25 checks
   passing and every miss on the pending list. Setup -7.3 ps at SS on 2 endpoints: `l2_req_ready` into the
   enable of the miss unit's clock gate, not traced further. Hold meets at
@@ -141,9 +152,12 @@ Open, each listed in `signoff/pending` where it has a row:
   and the path gives the cause of the park-queue misses: the bank's view
   gives its inputs scalar setup times at the sharp slew of the bank's
   budget, while the top drives `u_bank2/replay_ack` at 270 ps, where the
-  bank's input hold cell takes 172.9 ps instead of 103.6 ps. The top's
-  constraints set no maximum transition on partition input pins, and the
-  views do not cover a slow one (run 044, section 3).
+  bank's input hold cell takes 172.9 ps instead of 103.6 ps. Of its
+  1,766 failing endpoints, 1,749 are in the banks behind inputs that the
+  top drove at up to 555 ps (`oldest_tile`) and 270 ps (`replay_ack`).
+  The head's views are written at a 100 ps input slew and hold their
+  inputs to it (commit `86450fd`, runs 044 and 046), which has not been
+  taken to flat timing yet.
 - Clock (run 042): skew 117.7 ps at SS against 100 ps (96.6 ps at FF),
   from the prefetch partition's earliest register to bank 0's latest
   fill-buffer register. Run 044 before its ECO: 119.4 ps at SS, 95.5 ps
