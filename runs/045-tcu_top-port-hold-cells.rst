@@ -84,10 +84,10 @@ and the sized cells, 641 cells were new or resized (run 044: 1,078), and
 the wires of 1,209 nets were removed for the ECO's route (run 044: 1,792).
 
 The ECO's route of the 1,209 nets, in a new session, went from 11,560
-violations after its first pass to 2,069 after its second; its passes
-took 13 to over 20 minutes each, about three times run 044's, while run
-046's detailed route shared the machine, and it was stopped there at the
-end of the session's time.
+violations after its first pass to 2,069 after its second. Its passes
+took 8, 13 and over 20 minutes, against about 4 in run 044, while run
+046's detailed route shared the machine, and it was stopped in its third
+pass.
 
 The detailed route ended at 12 violations after 24 passes, against 1 in
 run 044, all at the prefetch partition's west edge (x = 118.8 to

@@ -75,6 +75,10 @@ buffers on 371 nets, against 393 on 270. Bank 2's replay acknowledge, the worst 
 -102.1 ps, read -18.8 ps; the worst endpoint is port 0's skid ready
 register (-43.7 ps).
 
+Its detailed route, with the blockages of commit ``2c13c06`` that left 12
+violations in run 045, stood at 128 violations after its 20th pass (136
+after the 19th) and was stopped, 4 passes before the stage's end.
+
 4. Not run
 ==========
 
