@@ -100,10 +100,12 @@ Open, each listed in `signoff/pending` where it has a row:
   east and west rings (commit `2c13c06`), ended at 12 violations at the
   prefetch partition's west edge, so the head's detailed route stage is
   back to run 044's M2 blockage (commit `84b0a03`, not run again). Its
-  ECO route was stopped unfinished. Run 046, a trial in a second build
-  folder, wrote the partition views at a 100 ps input slew and held
+  ECO route was stopped in its third pass, at 2,069 violations after the
+  second. Run 046, a trial in a second build folder, wrote the partition views at a 100 ps input slew and held
   their inputs to it: the global route ended at -43.7 ps of setup at SS
-  against -102.1 ps, with 1,448 more cells and no overflow. The head
+  against -102.1 ps, with 1,448 more cells and no overflow; its detailed
+  route, with the blockages of commit `2c13c06`, stood at 128 violations
+  after 20 passes when it was stopped. The head
   (commit `86450fd`) builds the top with these views; it has not been run
   as a whole. No sign-off, flat timing, clock, scan or area check ran on
   runs 044 to 046.
