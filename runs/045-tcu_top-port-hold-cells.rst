@@ -86,7 +86,7 @@ the wires of 1,209 nets were removed for the ECO's route (run 044: 1,792).
 The ECO's route of the 1,209 nets, in a new session, went from 11,560
 violations after its first pass to 2,069 after its second. Its passes
 took 8, 13 and over 20 minutes, against about 4 in run 044, while run
-046's detailed route shared the machine, and it was stopped in its third
+046's detailed route ran beside it, and it was stopped in its third
 pass.
 
 The detailed route ended at 12 violations after 24 passes, against 1 in
