@@ -84,6 +84,9 @@ Run   Level        Stage reached     WNS (ps)  TNS (ps)  Hold (ps) Overflow   DR
 045   tcu_top      detailed route    -80.8     -326      -10.4 FF  0          12    21,030 cells
 045   tcu_top      ECO route stopped \-        \-        \-        \-         2,069 \-
 046   tcu_top      global route      -43.7     -223      +5.2 FF   0          \-    22,478 cells
+047   tcu_top      detailed route    -18.4     -432      -10.4 FF  0          2     22,429 cells
+047   tcu_top      ECO route stopped +5.1      \-        \-        \-         1,095 \-
+047   every level  flat timing       -88.5     -75,998   -12.5 FF  \-         \-    \-
 ===== ============ ================= ========= ========= ========= ========== ===== ============
 
 From run 008 on, hold is propagated-clock hold at the corner named, and the
@@ -164,6 +167,11 @@ buffers, after its detailed route (the flow's extraction) and at the last
 pass of its ECO's route, which was stopped. Run 046 gives the top's
 global route with partition views held to a 100 ps input slew, a trial
 in a second build folder at 6 threads.
+Run 047 gives the top's whole flow on the slew-held views and the final
+partitions, after its detailed route (the flow's extraction) and at the
+last pass of its ECO's route, which was stopped; its ECO figure is the
+flow's setup after sizing. Its flat timing ran on the detailed route
+before the ECO with the partitions' final netlists and SPEFs.
 Run 026 gives sign-off's figures of the top on the final partition views
 after its routed ECO (its DRC count covers 206 of 1026 windows and the
 three rules that stock blocks do not break), and the flat timing of every

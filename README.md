@@ -23,11 +23,10 @@ top's last complete build is run 042, on run 038's partitions, that is
 with the bank before that change. Its sign-off read `SIGNOFF OPEN` with 25 checks
 passing (setup -7.3 ps at SS on 2 endpoints, hold met, 154 slew pins, 1
 capacitance pin, 1 route violation), and the top, flat timing, clock and
-cross-boundary figures below are those of that layout. Runs 044 and 045
-rebuilt the top on the final partitions up to its routed ECO, and run 046
-tried partition views held to an input slew limit up to the detailed
-route (section *What is closed and what is open*); the top has no
-sign-off run on run 043's bank.
+cross-boundary figures below are those of that layout. Runs 044, 045 and
+047 rebuilt the top on the final partitions up to its routed ECO, whose
+route stalled in each (section *What is closed and what is open*); the
+top has no sign-off run on run 043's bank.
 
 The bank's figures come from run 043 (RTL, constraints and flow scripts
 of commit `2d72aef`), the prefetch partition's from run 038 (commit
@@ -85,30 +84,29 @@ settling checks (`make handoff`, `make timing`).
 
 Open, each listed in `signoff/pending` where it has a row:
 
-- Top on run 043's bank, runs 044 to 046, none finished. Run 044 (flow
-  of commit `bed8646`): detailed route with 0 overflow, setup -74.0 ps at
-  SS and hold -25.1 ps at FF behind the functional inputs, 1 M4 spacing
-  violation at the prefetch partition's west edge; its ECO added 958
-  cells, and the route of the 1,792 changed nets stood at 536 violations
-  after 10 passes and was stopped. Run 045 (flow of commit `5ec4fbe`)
-  gives short-hold input ports a hold buffer as their port buffer at the
-  end of the global route stage (222 ports): hold after the detailed
-  route -10.4 ps at FF (return station 1) instead of -25.1 ps, setup
-  -80.8 ps at SS, and the ECO added 221 endpoint delay cells instead of
-  657 (641 new or resized cells, 1,209 nets rerouted). Its detailed
-  route, with M1 to M3 blocked over the partitions and M4 over their
-  east and west rings (commit `2c13c06`), ended at 12 violations at the
-  prefetch partition's west edge, so the head's detailed route stage is
-  back to run 044's M2 blockage (commit `84b0a03`, not run again). Its
-  ECO route was stopped in its third pass, at 2,069 violations after the
-  second. Run 046, a trial in a second build folder, wrote the partition views at a 100 ps input slew and held
-  their inputs to it: the global route ended at -43.7 ps of setup at SS
-  against -102.1 ps, with 1,448 more cells and no overflow; its detailed
-  route, with the blockages of commit `2c13c06`, stood at 128 violations
-  after 20 passes when it was stopped. The head
-  (commit `86450fd`) builds the top with these views; it has not been run
-  as a whole. No sign-off, flat timing, clock, scan or area check ran on
-  runs 044 to 046.
+- Top on the final partitions (run 043's bank, run 038's prefetch
+  partition), runs 044 to 047, none finished. Run 047 ran the head's
+  flow (commit `86450fd`: partition views written at a 100 ps input slew
+  and holding their inputs to it, hold buffers as the port buffers of 369
+  short-hold input ports, M2 blocked over the partitions) as a whole:
+  global route -24.1 ps of setup at SS and +4.8 ps of hold at FF with no
+  overflow; detailed route 2 violations (one M4 spacing in the prefetch
+  partition's ring at its south-west corner), setup -18.4 ps at SS and
+  hold -10.4 ps at FF. Its ECO (705 new or resized cells, 1,371 nets'
+  wires removed) sized setup to +5.1 ps in the flow, but the route of
+  those nets stood at 1,095 violations after 9 passes and was stopped;
+  1,134 of the 1,285 violations at its fifth pass lie in the 4.3 um
+  channel between the banks' north edges and the prefetch partition and
+  at its two mouths. Runs 044 and 045 stalled there too (536 and 2,069
+  violations when stopped); run 042's ECO, on run 038's partitions,
+  routed to one. So the top has no GDS and no sign-off on the final
+  partitions. Earlier steps: run 044 (flow of commit `bed8646`) routed
+  with setup -74.0 ps and hold -25.1 ps behind the functional inputs; run
+  045 (commit `5ec4fbe`) added the port hold buffers (hold -10.4 ps
+  instead of -25.1 ps, 221 endpoint delay cells instead of 657); its
+  ring blockages (commit `2c13c06`) left 12 route violations and were
+  taken back (commit `84b0a03`); run 046 tried the slew-held views in a
+  second build folder (global route -43.7 ps against -102.1 ps).
 - Top (run 042, on run 038's partitions): `SIGNOFF OPEN`, 25 checks
   passing and every miss on the pending list. Setup -7.3 ps at SS on 2 endpoints: `l2_req_ready` into the
   enable of the miss unit's clock gate, not traced further. Hold meets at
@@ -149,21 +147,21 @@ Open, each listed in `signoff/pending` where it has a row:
 - Flat timing (run 042 with run 038's partitions): setup -65.5 ps at SS
   (the banks' park-queue state registers, as in run 036); hold -1.1 ps
   at FF on bank 1's texel return into the top's return station 1, which
-  the cross-boundary check and the shift-mode check show too. On run
-  044's detailed route before its ECO, flat setup read -184.2 ps at SS,
-  and the path gives the cause of the park-queue misses: the bank's view
-  gives its inputs scalar setup times at the sharp slew of the bank's
-  budget, while the top drives `u_bank2/replay_ack` at 270 ps, where the
-  bank's input hold cell takes 172.9 ps instead of 103.6 ps. Of its
-  1,766 failing endpoints, 1,749 are in the banks behind inputs that the
-  top drove at up to 555 ps (`oldest_tile`) and 270 ps (`replay_ack`).
-  The head's views are written at a 100 ps input slew and hold their
-  inputs to it (commit `86450fd`, runs 044 and 046), which has not been
-  taken to flat timing yet.
+  the cross-boundary check and the shift-mode check show too. On the
+  final partitions, before the top's ECO: run 044 read -184.2 ps at SS
+  (1,766 failing endpoints, 1,749 of them in the banks behind inputs that
+  the top drove at up to 555 ps), and run 047, with the slew-held views,
+  -88.5 ps (TNS -75,997.8 ps, 1,722 endpoints): banks 1 and 3's set-state
+  and fill-buffer registers behind `oldest_tile`, whose strip crossing
+  (a held net, which no repair buffers) ends in a 274.4 ps stage at the
+  bank's input buffer, while the top's own timing on the views read
+  -17.7 ps on that pin; hold -12.5 ps at FF into return station 3, before
+  the ECO's hold repair.
 - Clock (run 042): skew 117.7 ps at SS against 100 ps (96.6 ps at FF),
   from the prefetch partition's earliest register to bank 0's latest
-  fill-buffer register. Run 044 before its ECO: 119.4 ps at SS, 95.5 ps
-  at FF; insertion 552.9 ps, tap spread 4.1 ps.
+  fill-buffer register. Before the ECO, run 044: 119.4 ps at SS, 95.5 ps
+  at FF, insertion 552.9 ps, tap spread 4.1 ps; run 047: 121.8 ps at SS,
+  98.4 ps at FF, insertion 549.6 ps, tap spread 5.3 ps.
 - Utilization: prefetch 57.95% against 56 +- 0.18 (run 038), bank 55.71%
   against 56 +- 0.14 (run 043). The outline was fixed at RTL freeze from
   the synthesized areas of that RTL. The prefetch partition's tile
