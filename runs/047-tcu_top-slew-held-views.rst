@@ -107,7 +107,14 @@ crossings, all routed through the channel, and VDD. Runs 044 and 045
 stalled the same way (536 and 2,069 violations when stopped), while run
 042, on run 038's partitions, routed its ECO to one violation. The cause
 inside the channel (the wide crossings removed and rerouted with the
-touched nets, or the ECO's cells at the mouths) was not separated.
+touched nets, or the ECO's cells at the mouths) was not separated. A
+probe repeated the ECO with the 27 nets of a wide rule (16 strip
+crossings, 11 clock nets) left with their wires, 1,344 nets rerouted: its
+route gave 12,795 and 2,610 violations after passes 0 and 1 (against
+14,178 and 3,096) and stopped in pin access (DRT-1231, a return
+station 3 register's SI pin) in pass 2, so it does not settle the cause
+either; the flow's own route handles such a stop with a new session,
+which the probe did not run.
 
 5. Flat timing and the own checks before the ECO
 ================================================
