@@ -147,8 +147,8 @@ Flat setup fails at 1,722 endpoints (1,766 in run 044), grouped as in run
 (78 each, -76.9 ps at ``fill_write_req``), bank 3's park-queue state (1,
 -2.5 ps) and 35 at the top (port candidates, stations and skids,
 -30.8 ps). Banks 0 and 2 have no failing
-endpoint. The worst path is ``u_tiles/oldest_q[2]`` through the strip
-crossing's launch buffer and repeater (``crossing_repeat17000``,
+endpoint. Only the worst path was traced: it runs from ``u_tiles/oldest_q[2]``
+through the strip crossing's launch buffer and repeater (``crossing_repeat17000``,
 BUFx12f, 57.0 fF on four loads) into bank 1's input buffer, whose stage
 takes 274.4 ps with the wire, then 400 ps of bank logic into the pinned
 bits; bank 1's registers are clocked 90 ps before the top's launching

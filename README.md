@@ -151,11 +151,12 @@ Open, each listed in `signoff/pending` where it has a row:
   final partitions, before the top's ECO: run 044 read -184.2 ps at SS
   (1,766 failing endpoints, 1,749 of them in the banks behind inputs that
   the top drove at up to 555 ps), and run 047, with the slew-held views,
-  -88.5 ps (TNS -75,997.8 ps, 1,722 endpoints): banks 1 and 3's set-state
-  and fill-buffer registers behind `oldest_tile`, whose strip crossing
-  (a held net, which no repair buffers) ends in a 274.4 ps stage at the
-  bank's input buffer, while the top's own timing on the views read
-  -17.7 ps on that pin; hold -12.5 ps at FF into return station 3, before
+  -88.5 ps (TNS -75,997.8 ps, 1,722 endpoints, all but 35 in banks 1
+  and 3's set-state and fill-buffer registers). The worst path enters
+  bank 1 at `oldest_tile`, whose strip crossing (a held net, which no
+  repair buffers) ends in a 274.4 ps stage at the bank's input buffer,
+  while the top's own timing on the views read -17.7 ps on that pin; the
+  other endpoints' paths were not traced; hold -12.5 ps at FF into return station 3, before
   the ECO's hold repair.
 - Clock (run 042): skew 117.7 ps at SS against 100 ps (96.6 ps at FF),
   from the prefetch partition's earliest register to bank 0's latest
